@@ -1,0 +1,471 @@
+Lunenburg-ISQ interface specification
+=====================================
+
+Lunenburg-ISQ schedules the micro-ops of one server core. Rename delivers a group of up to four
+micro-ops a cycle. Steering sends each micro-op with at most one unready source to one of four
+issue-queue banks, and parks micro-ops with two unready sources in a 128-entry in-order waiting
+buffer. Each bank wakes and selects its entries in a one-cycle loop and drives two issue ports.
+
+This document states what is seen at the ports and registers, cycle by cycle, fully enough to
+verify the block from. The reference model (``model/isq_model.py``) follows it, and where the two
+disagree this document is right. Cycle numbers below count ``clk`` edges. "In cycle t" means the
+value held between edge t and edge t+1, and a register written in cycle t shows its new value in
+cycle t+1.
+
+Micro-op format
+---------------
+
+Every micro-op is 80 bits wide on every bus.
+
+========  ==============================================================
+bits      field
+========  ==============================================================
+7:0       destination tag
+15:8      source 0 tag
+23:16     source 1 tag
+24        destination valid
+25        source 0 valid
+26        source 1 valid
+27        single-cycle: dependents wake on the grant
+29:28     issue ports allowed (bit 0 port 0, bit 1 port 1); 00 is taken as 11
+79:30     payload, carried unchanged
+========  ==============================================================
+
+A source is *ready* when it is not valid, or when its tag has been woken since its producer was
+dispatched. Two valid sources that name the same tag count as one unready source. Tags are 8 bits,
+so there are 256 physical tags.
+
+Top-level ports
+---------------
+
+=================  =====  ===========  ==========================================================
+port               dir    clock        meaning
+=================  =====  ===========  ==========================================================
+clk                in     --           core clock, 900 MHz
+rst_n              in     async        core reset, active low
+cfg_clk            in     --           register-port clock, 100 MHz, asynchronous to clk
+cfg_rst_n          in     async        register-port reset, active low
+disp_valid[3:0]    in     clk          slot k of the dispatch group holds a micro-op
+disp_uop[319:0]    in     clk          slot k at [80k+79:80k]; slot 0 is the oldest
+disp_ready         out    clk          the group on the pins is accepted in this cycle
+ld_valid[1:0]      in     clk          load tag k is valid
+ld_tag[15:0]       in     clk          load tag k at [8k+7:8k]
+ld_cancel          in     clk          load-hit miss (final revision only)
+cpl_valid[1:0]     in     clk          completion tag k is valid
+cpl_tag[15:0]      in     clk          completion tag k at [8k+7:8k]
+iss_valid[7:0]     out    clk          issue port p holds a micro-op
+iss_uop[639:0]     out    clk          port p at [80p+79:80p]
+iss_shadow[15:0]   out    clk          always 0 (see Final revision)
+reg_req            in     cfg_clk      register request
+reg_we             in     cfg_clk      1 for a write
+reg_addr[5:0]      in     cfg_clk      register word address
+reg_wdata[31:0]    in     cfg_clk      write data
+reg_ack            out    cfg_clk      register acknowledge
+reg_rdata[31:0]    out    cfg_clk      read data, valid while reg_ack is 1
+scan_en            in     --           scan shift enable, 0 in functional mode
+scan_in[4:0]       in     --           chains 0 to 3 on clk, chain 4 on cfg_clk
+scan_out[4:0]      out    --           chain outputs
+=================  =====  ===========  ==========================================================
+
+Issue port p belongs to bank p/2, bank port p%2. The bank of an issued micro-op is therefore
+visible at the pins.
+
+Dispatch
+~~~~~~~~
+
+A group is transferred in every cycle in which ``disp_ready`` is 1 and at least one bit of
+``disp_valid`` is 1. The sender holds a group on the pins until it is transferred. Slots may be
+valid in any pattern, and a lower slot is older. ``disp_ready`` is a register output. It is 0
+while the core is in reset.
+
+Wakeup inputs
+~~~~~~~~~~~~~
+
+A load tag or completion tag that is valid in cycle t makes every source with that tag ready, so
+that a micro-op whose last unready source it was can be granted in cycle t+1 and reaches its issue
+port in cycle t+3. The environment sends a completion tag for every producer that is not
+single-cycle and a load tag for loads. Wakeups may name any tag at any time. A wakeup of a tag that
+nobody waits for has no effect beyond the scoreboard.
+
+Rename must not give a destination tag to a new micro-op until every wakeup of the tag's previous
+producer has been sent at least two cycles earlier, and never gives one tag to two micro-ops in
+flight. These are the usual rules of a physical register file. Where they are broken, the outcomes
+are the ones stated under Collisions.
+
+Issue
+~~~~~
+
+``iss_valid[p]`` in cycle t means that ``iss_uop`` slot p carries a micro-op, exactly as it was
+dispatched, in that cycle only. Each dispatched micro-op appears on an issue port exactly once.
+
+Pipeline and latencies
+----------------------
+
+A group transferred in cycle 0 with every source ready and no contention reaches its issue ports in
+cycle 6.
+
+=====  =========  ===================================================================================
+cycle  level      work
+=====  =========  ===================================================================================
+0      steer      the group is transferred into the dispatch queue
+1      steer      scoreboard and producer-bank reads, dependences inside the group, wakeup snoop
+2      steer      steering into banks or the waiting buffer, wakeup snoop, dispatch-bus register
+3      bank       entry write from the dispatch bus, with wakeup snoop
+4      bank       request, oldest-ready select, grant, grant tag to the bank's own entries
+5      bank, top  payload read of the granted entry into the top's issue staging register
+6      top        issue port valid
+=====  =========  ===================================================================================
+
+Wakeup latencies, for a producer granted in cycle t:
+
+=================================================  ==================================
+dependent                                          earliest grant
+=================================================  ==================================
+in the same bank, producer single-cycle            t+1 (issues one cycle after it)
+in another bank, producer single-cycle             t+2
+any bank, woken by a load or completion tag in u   u+1
+=================================================  ==================================
+
+Stages may be held by stalls (see Steering). A held stage keeps comparing its micro-ops with the
+tags of every cycle, so no wakeup is ever lost.
+
+Steer partition
+---------------
+
+Dispatch queue and stage 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch queue holds two groups. ``disp_ready`` in cycle t+1 is 1 when the queue holds at most
+one group at the end of cycle t. The older group of the queue is in stage 1. It moves to stage 2 at
+the end of a cycle in which stage 2 is empty or places its whole group. A group transferred into an
+empty queue is in stage 1 in the next cycle.
+
+In stage 1 each valid source is marked ready when its scoreboard bit is 1 or when it matches a
+wakeup tag seen by the steer partition in that cycle. A source that names the destination of an
+older valid micro-op of the same group (destination valid) is unready, whatever the scoreboard and
+the wakeup tags say.
+
+The steer partition registers every wakeup input (registered grant tags, load tags, completion
+tags) once at its boundary, so in cycle t it compares with the tags of cycle t-1. Each bank's
+entry write makes up for this (see Bank).
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds one ready bit for each of the 256 tags. Reset sets every bit. At the end of
+every cycle:
+
+* each registered wakeup tag seen in that cycle (the tags of the cycle before) sets its bit;
+* each valid destination of the group that leaves stage 1 in that cycle clears its bit.
+
+Where a set and a clear meet on one tag, the clear wins. The scoreboard is read with its value at
+the start of the cycle, so a read in cycle t reflects the wakeup tags of cycles up to t-2.
+
+Producer-bank table
+~~~~~~~~~~~~~~~~~~~
+
+For each tag, the table gives the bank of the last micro-op with that destination that steering
+placed in a bank. Reset clears every entry to bank 0. The value that steering uses for a source is
+the bank of the most recent placement of its tag, counting every placement up to and including the
+older micro-ops placed ahead of it in the same cycle. Micro-ops sent to the waiting buffer do not
+write the table until they are released and placed.
+
+Steering (stage 2)
+~~~~~~~~~~~~~~~~~~
+
+Stage 2 holds the group from stage 1 (four slots) and the release register (two lanes) from the
+waiting buffer. Every valid source of both is compared with the wakeup tags in each cycle that it
+spends there. Steering then takes the candidates in age order, lane 0, lane 1, slot 0, slot 1,
+slot 2, slot 3, and places each one in turn. Each placement is seen by the candidates after it.
+
+For bank b, steering starts the cycle with ``free_b = credit_b - pending_b``, where ``credit_b`` is
+the count from the top and ``pending_b`` the number of dispatch-bus slots that it is driving to
+bank b in this cycle. A bank is *available* to a candidate when it is enabled in CTRL, has taken
+fewer than two micro-ops in this cycle, and its free count (less the placements of this cycle) is
+above the candidate's reserve. The reserve is 1 for a new micro-op while the waiting buffer holds
+micro-ops, counting those written by older slots of the same group, and 0 otherwise. A released
+micro-op always has a reserve of 0. This keeps the last entry of each bank for the waiting buffer,
+whose head could otherwise never leave.
+
+* A new micro-op with two unready sources goes to the waiting buffer, if it has room for it.
+* A new micro-op with one unready source, in steering mode 0, goes to the bank of that source's
+  producer when that bank is available.
+* Every other candidate goes to the available bank with the most free entries, the lowest-numbered
+  on a tie.
+
+The new group is placed whole or not at all: if any valid slot cannot be placed, no slot is placed,
+the group stays in stage 2, and none of its placements take effect. The release lanes are placed
+first, lane 0 before lane 1, and a lane that cannot be placed holds every lane after it.
+
+Each bank takes at most two micro-ops a cycle, so the third link of a dependent chain inside one
+group goes to another bank and issues one cycle later than the two before it.
+
+**Issue-port binding.** Each bank has a last-port bit, reset to 0. A micro-op allowed on one port
+is bound to it. A micro-op allowed on both is bound to the port that the bank's last placement did
+not use. Every placement then sets the last-port bit to the port that it used.
+
+**Dispatch bus.** A placed micro-op is written into the dispatch-bus register, in the bus slot of
+its candidate (lanes 0 and 1 in slots 0 and 1, group slots 0 to 3 in slots 2 to 5). The bus is
+valid for exactly one cycle. ``alloc_ready`` carries the ready bit of each source as steering knew
+it, 1 for a source that is not valid.
+
+Waiting buffer
+~~~~~~~~~~~~~~
+
+The waiting buffer holds up to 128 micro-ops in order, in four SRAM banks by the low two bits of the
+entry index. Each cycle, the new micro-ops that steering sends to it are written at the tail, in
+slot order, one to each SRAM bank. It has room for a micro-op when its count at the start of the
+cycle, plus the older writes of the same cycle, is below 128. A release does not free room until
+the next cycle.
+
+A head window of four flop slots holds the entries at the head and the three after it, one slot for
+each SRAM bank. The SRAM bank of a slot reads, in every cycle, the entry that the slot needs next:
+its own entry while the slot is empty, the entry four places on while the slot is loaded. A read
+counts only if that entry was written in an earlier cycle, so no word is read in the cycle in
+which it is written. The slot loads the data at the end of the cycle after the read, when it is
+then empty or releasing, and only if the read was made for the entry that it now needs. An entry
+written in cycle w is therefore first looked at in cycle w+3.
+
+Each loaded slot reads the scoreboard for both sources and compares them with the steer's wakeup
+tags in every cycle, and keeps every ready bit that it has found. In a cycle in which the release
+register is empty, or all of it is placed by steering, the head entry is released when it is loaded
+and at least one source is ready; the entry after it is released with it when it too is loaded and
+ready. Released entries enter the release register in order and are steered from the next cycle.
+Entries therefore leave strictly in the order in which they were written.
+
+Each SRAM word holds the 80-bit micro-op and 12 bits of state: the two source ready bits, the four
+source shadow bits (final revision) and six bits written as 0.
+
+Bank partition
+--------------
+
+Each bank holds ``ENTRIES`` entries (20 in this revision). An entry holds a micro-op, a ready bit
+for each source, its bound issue port and its age relative to every other entry.
+
+**Entry write.** In the cycle in which a dispatch-bus slot is valid for the bank (at most two), the
+bank writes it into its lowest-numbered free entry, the older slot into the lower entry. A source
+is written ready when ``alloc_ready`` says so or when its tag matches, in that cycle, any of these:
+the bank's own two grants, the eight registered grant tags, the two load tags, the two completion
+tags, and the registered grant, load and completion tags of the cycle before, which the bank keeps
+in a register of its own. The entry is younger than every entry already in the bank, and of two
+written together the one from the lower bus slot is older.
+
+**Wakeup.** In every cycle each valid source of every entry compares with twelve tags: the bank's
+own two grant tags of that cycle, the six registered grant tags of the other banks, the two load
+tags and the two completion tags. A match sets the source's ready bit at the end of the cycle.
+
+**Select.** An entry requests its bound port when both of its sources are ready at the start of
+the cycle. Each port grants the oldest requesting entry bound to it. A granted entry is freed at the
+end of the cycle. A granted single-cycle micro-op with a valid destination drives its destination
+on ``gnt_tag`` in the grant cycle.
+
+**Payload read.** The granted entry's index is registered, and the bank drives its micro-op to the
+top's issue staging register in the next cycle. The top drives the issue port one cycle after that.
+
+**Frees.** ``free_count`` is a register output that gives the number of entries granted in the
+previous cycle.
+
+Top level
+---------
+
+**Cross-bank wakeup register.** At the end of every cycle the top registers each bank's
+``gnt_valid`` and ``gnt_tag``. In the next cycle it drives them to the steer partition (slot 2b+p
+is bank b, port p) and to every bank. Bank k receives its own two grants in slots 0 and 1 and the
+other banks' in slots 2 to 7, in increasing bank order, two slots a bank.
+
+**Credits.** The top keeps a five-bit count for each bank, reset to ``ENTRIES``. At the end of every
+cycle it subtracts the number of dispatch-bus slots valid for the bank in that cycle and adds the
+bank's ``free_count``. It drives the counts to steering as ``credit``.
+
+**Issue staging.** The top registers each bank's two issue outputs and drives them to the issue
+ports.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` with a four-phase request/acknowledge handshake:
+
+1. the master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable;
+2. the port raises ``reg_ack``, with ``reg_rdata`` valid for a read;
+3. the master lowers ``reg_req``;
+4. the port lowers ``reg_ack``.
+
+The master holds address, write flag and data until ``reg_ack`` rises, and starts no new request
+until ``reg_ack`` has fallen. ``reg_rdata`` is valid while ``reg_ack`` is 1.
+
+Registers
+~~~~~~~~~
+
+=======  ==========  ======  ======  =============================================================
+address  name        access  side    bits
+=======  ==========  ======  ======  =============================================================
+0x00     CTRL        RW      core    [3:0] bank enable, reset 0xF; [4] steering mode, reset 0
+0x01     STATUS      RO      cfg     [0] core in reset
+0x02     ISSUED      RO      core    micro-ops issued, summed over the eight ports, wraps
+0x03     STALLS      RO      core    cycles with a valid group on the pins and ``disp_ready`` 0
+0x04     RELEASES    RO      core    micro-ops released by the waiting buffer
+0x05     OCCUPANCY   RO      core    [4:0], [9:5], [14:10], [19:15] credit count of banks 0 to 3;
+                                     [27:20] micro-ops in the waiting buffer
+=======  ==========  ======  ======  =============================================================
+
+Bits not listed read 0. A write to a read-only register is acknowledged and changes nothing. An
+address not listed reads 0 and ignores writes, and is answered by the ``cfg_clk`` side alone.
+Counters and CTRL are reset by the core reset. Steering mode 1 sends every micro-op to the
+available bank with the most free entries. A bank that is disabled takes no new micro-op and still
+issues the ones that it holds. With every bank disabled, dispatch stops at the first group that has
+a micro-op for a bank, and releases stop, until a bank is enabled.
+
+A core-side access crosses to the core by a request/acknowledge handshake through two-flop
+synchronizers. A read captures the register into a hold register, which has no reset and changes
+only on a new read, so a core reset during the access cannot tear the data.
+
+Access during reset
+~~~~~~~~~~~~~~~~~~~
+
+While ``cfg_rst_n`` holds the ``cfg_clk`` side in reset, ``reg_ack`` is 0 and no request is
+accepted. While the core is in reset, the STATUS register reads 1 in bit 0, and a core-side access
+waits with ``reg_ack`` at 0 until the core has left reset and the status has passed back to the
+``cfg_clk`` side. The access is then performed and acknowledged, so no write is acknowledged
+without taking effect. Software that must not wait reads STATUS first.
+
+A core reset during a core-side access leaves the access to be performed after the reset, with the
+register values that the reset leaves. A ``cfg_clk``-side reset during a core-side access ends the
+access without an acknowledge. A write whose request had already reached the core is then
+performed, one that had not is dropped, and which of the two happens is not specified.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. Each passes a two-flop synchronizer at the
+top, and every flop in the block resets synchronously.
+
+=========  ======================  ==========================================================
+reset      minimum low time        effect
+=========  ======================  ==========================================================
+rst_n      32 ``clk`` cycles       every core-clock flop: banks and waiting buffer empty, every
+                                   scoreboard bit set, producer table 0, credits ``ENTRIES``,
+                                   counters 0, CTRL 0x0F, ``disp_ready`` and every
+                                   ``iss_valid`` 0. Micro-ops in flight are dropped.
+cfg_rst_n  4 ``cfg_clk`` cycles    the register port: ``reg_ack`` 0, access ended
+=========  ======================  ==========================================================
+
+``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while ``cfg_rst_n`` is low. The core reset's
+minimum covers its synchronizer, the two register stages to the partitions, every pipeline stage,
+and three ``cfg_clk`` cycles, so that the STATUS bit always shows it. When the first synchronizer
+stage samples a new level of ``rst_n`` at edge e, the top's core logic sees it after edge e+2 and
+the partitions after edge e+3. After reset, ``disp_ready`` is 1 from edge e+4 on, where e is the
+edge at which the first stage samples ``rst_n`` high. A reset of one domain leaves the other domain
+running as before.
+
+Collisions
+----------
+
+======================================================  ===============================================
+case                                                    outcome
+======================================================  ===============================================
+scoreboard set and clear on one tag in one cycle        the clear wins
+SRAM read and write of one word in one cycle            never made: the read waits a cycle
+two sources of one micro-op on one tag                  one unready source; both wake together
+two micro-ops of one group with one source tag          each source is woken independently
+two micro-ops of one group with one destination         both clear the bit, the table keeps the
+                                                        younger's bank, and the tag wakes dependents
+                                                        of either (rename never does this)
+two grants with one tag                                 each wakes every match
+register access during core reset                       waits for the end of the reset
+register access during ``cfg_clk`` reset                no acknowledge
+a bank disabled while it holds entries                  it drains them and takes no new ones
+every bank disabled                                     dispatch and releases stop
+======================================================  ===============================================
+
+Final revision
+--------------
+
+The final revision makes load-tag wakeups speculative for two cycles. ``ld_cancel`` in cycle t
+cancels the wakeups made by the load tags of cycle t-2 and every wakeup that followed from them
+through grants. These rules bind the final revision. The base revision has all of its pins, leaves
+``ld_cancel`` unread and drives every shadow output 0.
+
+* Each woken source keeps a two-bit shadow that counts down the cycles until its load is known to
+  have hit. Grant tags, registered grant tags and dispatch-bus slots carry the shadows of their
+  sources (``gnt_shadow``, ``wake_shadow``, ``alloc_shadow``).
+* An entry that issues under a shadow stays allocated until the shadow closes, and is re-armed when
+  the cancel comes. Its bank reports the free when the shadow closes, so four entries can be freed
+  in one cycle (``free_count`` is three bits wide).
+* A granted micro-op whose shadow is cancelled before it reaches the issue staging register is
+  squashed inside the block: its ``iss_valid`` is never driven. Because the pipes would see the
+  cancel only after the micro-op, ``iss_shadow`` stays 0 in both revisions.
+* After a cancel, the load-store unit must send again every load tag of cycle t-2 that was valid,
+  hits included, because the cancel line does not say which of the two missed.
+* The steer partition keeps the recent shadowed load and grant tags, clears their scoreboard bits
+  on a cancel and returns their shadows with scoreboard reads, so that no micro-op reads a cancelled
+  tag as ready.
+
+Partition ports
+---------------
+
+These ports are internal to the block. They are listed because the partitions are hardened and
+signed off alone. Vectors are packed by slot, lowest slot in the lowest bits.
+
+``isq_bank`` (four instances, ``u_bank0`` to ``u_bank3``, identical):
+
+=====================  =====  ====================================================================
+port                   dir    meaning
+=====================  =====  ====================================================================
+clk, rst_n, scan_en    in     clock; partition reset (registered once inside); scan enable
+scan_in[3:0]           in     scan chains, north edge
+scan_out[3:0]          out    scan chains, south edge
+alloc_valid[5:0]       in     bus slot s is valid for this bank
+alloc_port[5:0]        in     bound issue port of slot s
+alloc_ready[11:0]      in     [2s] source 0 ready, [2s+1] source 1 ready
+alloc_shadow[23:0]     in     [4s+1:4s] source 0 shadow, [4s+3:4s+2] source 1 shadow; 0 at base
+alloc_uop[479:0]       in     micro-op of slot s at [80s+79:80s]
+gnt_valid[1:0]         out    port p grants a single-cycle micro-op with a valid destination
+gnt_tag[15:0]          out    its destination at [8p+7:8p]
+gnt_shadow[3:0]        out    0 at base
+wake_valid[7:0]        in     registered grant tags; slots 0 and 1 this bank's own
+wake_tag[63:0]         in     slot k at [8k+7:8k]
+wake_shadow[15:0]      in     unread at base
+ld_valid[1:0]          in     load tags, from the top's pins
+ld_tag[15:0]           in
+ld_cancel              in     unread at base
+cpl_valid[1:0]         in     completion tags, from the top's pins
+cpl_tag[15:0]          in
+iss_valid[1:0]         out    port p drives a micro-op to the top's issue staging register
+iss_uop[159:0]         out    its micro-op at [80p+79:80p]
+iss_shadow[3:0]        out    0 at base
+free_count[2:0]        out    entries freed in the previous cycle
+=====================  =====  ====================================================================
+
+``isq_steer`` (one instance, ``u_steer``):
+
+=====================  =====  ====================================================================
+port                   dir    meaning
+=====================  =====  ====================================================================
+clk, rst_n, scan_en    in     as for the bank
+scan_in[3:0]           in     north edge
+scan_out[3:0]          out    south edge
+disp_valid[3:0]        in     as at the top
+disp_uop[319:0]        in
+disp_ready             out
+alloc_valid[23:0]      out    bit 6b+s: bus slot s is valid for bank b
+alloc_port[5:0]        out    as for the bank
+alloc_ready[11:0]      out
+alloc_shadow[23:0]     out    0 at base
+alloc_uop[479:0]       out
+wake_valid[7:0]        in     registered grant tags, slot 2b+p for bank b port p
+wake_tag[63:0]         in
+wake_shadow[15:0]      in     unread at base
+ld_valid[1:0]          in
+ld_tag[15:0]           in
+ld_cancel              in     unread at base
+cpl_valid[1:0]         in
+cpl_tag[15:0]          in
+credit[19:0]           in     [5b+4:5b] the top's credit count of bank b
+cfg_bank_enable[3:0]   in     CTRL[3:0], in the core domain
+cfg_steer_mode         in     CTRL[4]
+cfg_wbuf_count[7:0]    out    micro-ops in the waiting buffer (register)
+cfg_release_count[1:0] out    micro-ops released in the previous cycle (register)
+=====================  =====  ====================================================================
+
+Every partition output is driven from a register, except the bank's ``gnt_*`` (the grant of the
+cycle) and ``iss_uop`` (read from the entries in the cycle after the grant).

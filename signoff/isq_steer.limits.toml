@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 36000                       # twice the partition's estimate of 18,000 cells
+
+[limits]
+ir_drop_pct = 1.0                   # the partition's share of 3% per rail; the top keeps 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_32x46 = 1.5    # each waiting-buffer SRAM
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                   # 900 MHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.030]

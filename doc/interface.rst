@@ -328,16 +328,30 @@ waits with ``reg_ack`` at 0 until the core has left reset and the status has pas
 ``cfg_clk`` side. The access is then performed and acknowledged, so no write is acknowledged
 without taking effect. Software that must not wait reads STATUS first.
 
-A core reset during a core-side access leaves the access to be performed after the reset, with the
-register values that the reset leaves. A ``cfg_clk``-side reset during a core-side access ends the
-access without an acknowledge. A write whose request had already reached the core is then
-performed, one that had not is dropped, and which of the two happens is not specified.
+A core reset during a core-side access lands either before the access reaches the core or after
+it. In the first case the access is performed after the reset, with the register values that the
+reset leaves. In the second the access has been performed and is acknowledged, and the reset then
+clears what it wrote. Which of the two happens is not specified, so software that resets the core
+repeats its configuration writes afterwards.
+
+The ``cfg_clk`` side enters and leaves reset two ``cfg_clk`` edges after ``cfg_rst_n`` changes, so
+``reg_ack`` can still rise at those two edges. A ``cfg_clk``-side reset during a core-side access
+ends the access without an acknowledge. A write whose request had already reached the core is then
+performed, one that had not is dropped, and which of the two happens is not specified. A request
+still held when the ``cfg_clk`` side leaves reset is served as a new request. The address, write
+flag and data that cross to the core are held in registers without reset, which change only at
+the start of an access, so a reset cannot tear them. ``reg_rdata`` is 0 during the acknowledge of
+a write.
+
+STALLS counts from the cycle in which the top's core logic leaves reset, so a group held on the
+pins across the end of a reset adds the two cycles before ``disp_ready`` rises.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and active low. Each passes a two-flop synchronizer at the
-top, and every flop in the block resets synchronously.
+top, and every reset in the block is synchronous. Registers whose contents are qualified by a valid
+bit (payloads, staged micro-ops and tags) have no reset, since no output shows them while invalid.
 
 =========  ======================  ==========================================================
 reset      minimum low time        effect

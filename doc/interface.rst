@@ -239,7 +239,7 @@ source shadow bits (final revision) and six bits written as 0.
 Bank partition
 --------------
 
-Each bank holds ``ENTRIES`` entries (20 in this revision). An entry holds a micro-op, a ready bit
+Each bank holds ``ENTRIES`` entries (24 in this revision). An entry holds a micro-op, a ready bit
 for each source, its bound issue port and its age relative to every other entry.
 
 **Entry write.** In the cycle in which a dispatch-bus slot is valid for the bank (at most two), the

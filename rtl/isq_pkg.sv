@@ -2,7 +2,7 @@
 package isq_pkg;
 
   // SIZES
-  localparam int ENTRIES   = 20;   // entries per bank
+  localparam int ENTRIES   = 24;   // entries per bank
   localparam int BANKS     = 4;
   localparam int TAG_W     = 8;
   localparam int TAGS      = 256;

@@ -1,0 +1,155 @@
+Lunenburg-ISQ design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it step by step (area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, the design's own hazards), recomputed its budgets and reported only faults that they could
+show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review. The later
+changes to the plan were reviewed the same way, and rows S1 to S5 come from that second review.
+
+The reviewers also worked through the following and found them sound: wakeup coverage of a
+micro-op in flight and in the waiting buffer, the scoreboard's clear against the next group's read,
+the reserved entry against deadlock (also with banks disabled), arrival to issue in six cycles, the
+bank and strip areas, pin counts against edge tracks, M7 capacity before power straps, the SRAM fit
+in two columns of four, and the split of the IR drop.
+
+Runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The producer-bank table is read in stage 1 and written at steering, one cycle later. A chain
+       with one link in each of two back-to-back groups reads a stale bank, about three links in
+       four land in another bank, and the chain issues about once in 1.75 cycles instead of once a
+       cycle.
+     - serious
+     - Steering forwards the banks that it chose in the previous cycle, and those of older
+       micro-ops of the same group, ahead of the table's output.
+     - ``test=chains`` (one link a group and two links in a group, each granted the cycle after
+       its producer)
+   * - R2
+     - Releases from the waiting buffer shared steering's four slots with new dispatch, and
+       ``disp_ready`` covers the whole group, so every buffered micro-op stalled a group. With one
+       buffered micro-op in every two groups the block sustains about 2.7 micro-ops a cycle.
+     - serious
+     - The buffer has two release lanes of its own into steering, and the dispatch bus has six
+       slots. Each bank still takes two micro-ops a cycle.
+     - ``test=workload``, which mixes in buffered micro-ops and prints the figure
+       ``uops_per_cycle`` (goal 4.0)
+   * - R3
+     - A spare top-level register on the dispatch bus would leave one cycle in which no stage
+       compares tags. A completion tag or registered grant in that cycle is lost, the entry never
+       wakes and the core hangs.
+     - serious
+     - No spare register. The bus closes in one cycle by estimate, and any stage added between the
+       scoreboard read and the entry write must compare every tag of its cycle.
+     - ``test=inflight`` (a producer's tag of each kind lands in each cycle from the scoreboard
+       read to the entry write)
+   * - R4
+     - Pins freeze at base, but the dispatch bus could not say that a source became ready under a
+       load shadow. A micro-op that catches an early load tag in steering reaches its bank ready
+       without a shadow, escapes ``ld_cancel`` and issues on stale data.
+     - serious
+     - ``alloc_shadow`` (two bits a source, four a slot) is on the bus at base and driven 0 there.
+       The base netlist checks list it as constant.
+     - ``test=inflight`` at base only. The final-revision runs (a cancel with a dependent in each
+       in-flight cycle and in the head window) are not written yet.
+   * - R5
+     - Two sources on one unready tag were counted as two, so ``p9 = p7 + p7`` went through the
+       waiting buffer and issued three cycles late.
+     - moderate
+     - Two valid sources with equal tags count as one unready source.
+     - ``test=inflight``
+   * - R6
+     - A bank takes two micro-ops a cycle, so a chain of three or more links inside one group is
+       split across banks and loses a cycle.
+     - moderate
+     - None. A third bank write port would widen every entry write for a rare pattern, so the
+       limit is kept and the specification states the latency.
+     - ``test=chains`` (three links in a group, latency as specified)
+   * - R7
+     - A core reset alone during a register read could clear the read-data hold register while the
+       ``cfg_clk`` side captured it, tearing the value. An access while the core was held in reset
+       never got ``reg_ack``.
+     - moderate
+     - The hold register has no reset. A synchronized core-in-reset status reaches the ``cfg_clk``
+       side and shows in STATUS. A core-side access during a core reset waits and is performed
+       after it (see S5).
+     - ``test=resets`` and ``test=regport``
+   * - R8
+     - The steer's estimate of 18,000 cells looks a third low for sixteen scoreboard read ports and
+       eight producer-table read ports. About 24,000 cells would fill the planned core to 65% or
+       more instead of 53%.
+     - moderate
+     - The steer's outline follows its first synthesis at 53%, and the strip keeps room for it
+       (86 x 442 um, 1:5.1).
+     - first synthesis cell count and floorplan utilization in the runs record
+   * - R9
+     - The SRAM has a typical view only. Its 50 ps hold fails by 6 to 16 ps at FF when driven from
+       a flop, and its 218 ps read is about 300 to 316 ps at SS by the kit's SS to TT ratio, more
+       than the 10% derate allows for.
+     - moderate
+     - A hold buffer on every SRAM input, ``wmask_in`` tied high, SRAM paths budgeted at 1.45 times
+       the typical view and reported as estimates.
+     - placed and routed timing of the steer at SS and FF, with the SRAM margin stated. Routed
+       timing is not run yet.
+   * - R10
+     - ``free_count[1:0]`` could not report the final revision's frees, where four entries under
+       one shadow free together.
+     - moderate
+     - ``free_count[2:0]`` at base.
+     - final revision not built yet (its run frees four shadowed entries in one cycle and checks
+       the credits)
+   * - R11
+     - The cross-bank distance is up to about 255 um, 60% of the strip, not half of it.
+     - minor
+     - Figure corrected, about 570 of 981 ps by estimate.
+     - flat timing of the registered-grant paths at SS, not run yet
+   * - S1
+     - Final revision. A micro-op's shadow on the issue ports reaches the pipes after its cancel
+       (load tag in cycle 10, dependent granted in 11 and on the pins in 13, cancel in 12), so a
+       pipe cannot squash it correctly.
+     - serious
+     - Rule added to the specification. A cancelled micro-op is squashed inside the block before
+       the issue staging register, and ``iss_shadow`` is always 0.
+     - final revision not built yet
+   * - S2
+     - Final revision. One cancel line covers two load tags. A load-store unit that sends again
+       only the load that missed leaves the dependents of the load that hit waiting forever.
+     - serious
+     - The specification now requires the load-store unit to send again, after a cancel, every
+       load tag of cycle t-2 that was valid, hits included.
+     - final revision not built yet. Its testbench must cancel one hit together with one miss.
+   * - S3
+     - Final revision. A cancelled load leaves its tag ready in the scoreboard (tag 40 set in
+       cycle 10, cancel in 12), so a reader in 13 finds it ready.
+     - serious
+     - The specification now has the steer keep the recent shadowed tags, clear their scoreboard
+       bits on a cancel and return the shadows with scoreboard reads. The steer's base outline
+       leaves room for this logic.
+     - final revision not built yet
+   * - S4
+     - The registered grant tags travel about 335 um from bank 3's wakeup register to the steer's
+       south pins, beyond the 255 um budget, leaving about 75 ps for the compare and merge.
+     - serious
+     - The steer registers every wakeup input once at its boundary. Each bank's entry write also
+       compares the previous cycle's registered grant, load and completion tags, held in a register
+       in the bank, so no wakeup cycle is missed.
+     - ``test=inflight`` (each tag kind in each in-flight cycle) and placed timing of the steer
+   * - S5
+     - The register port acknowledged and dropped writes during a core reset and for up to two
+       ``cfg_clk`` cycles after it.
+     - moderate
+     - A core-side access during a core reset waits without acknowledge until the synchronized
+       status shows the core out of reset, and is then performed. STATUS stays readable from the
+       ``cfg_clk`` side.
+     - ``test=resets`` (a core reset in each cycle of a transfer, an access in the first cycle
+       after the reset)

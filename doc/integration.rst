@@ -1,0 +1,157 @@
+Lunenburg-ISQ integration notes
+===============================
+
+Lunenburg-ISQ is the instruction scheduler of each core. It is a north-south strip 86 um wide and
+422 um tall (442 um if the steer partition grows at its first synthesis), placed between the
+load-store unit on the west and the execution cluster on the east. Dispatch enters on the north
+edge, and the register port and scan are on the south edge. The ports and their behaviour cycle by
+cycle are stated in the Lunenburg-ISQ interface specification. These notes list what the block
+needs from its neighbours and what the chip team receives.
+
+Ports by neighbour
+------------------
+
+Budgets are at SS in functional mode and are referred to the clock at the pin. Every input is
+assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output to load 4 fF.
+
+====================  ============================================  ==================  =======
+neighbour             ports                                         edge                budget
+====================  ============================================  ==================  =======
+rename                ``disp_valid[3:0]``, ``disp_uop[319:0]``      north               500 ps
+rename                ``disp_ready``                                north               500 ps
+load-store unit       ``ld_valid[1:0]``, ``ld_tag[15:0]``,          west, middle        555 ps
+                      ``ld_cancel``
+execution pipes       ``cpl_valid[1:0]``, ``cpl_tag[15:0]``         east, middle        445 ps
+execution pipes       ``iss_valid[7:0]``, ``iss_uop[639:0]``,       east, beside each   445 ps
+                      ``iss_shadow[15:0]``                          bank
+register master       ``reg_*``                                     south               4 ns
+test controller       ``scan_en``, ``scan_in[4:0]``,                south               4 ns
+                      ``scan_out[4:0]``
+clocks and resets     ``clk``, ``rst_n``                            west, middle
+clocks and resets     ``cfg_clk``, ``cfg_rst_n``                    south
+====================  ============================================  ==================  =======
+
+The register port and the scan ports are budgeted at 40% of their 10 ns clock. The load tags have
+the tightest budget in the block and should be driven from registers close to the pins.
+
+Rename
+------
+
+* A group of up to four micro-ops is presented on ``disp_valid`` and ``disp_uop`` and held until a
+  cycle in which ``disp_ready`` is 1. Slot 0 is the oldest, and valid slots may come in any
+  pattern. ``disp_ready`` is a register output.
+* Bit 27 of a micro-op marks a single-cycle producer, whose dependents wake on its grant. Every
+  other producer must be woken by a load tag or a completion tag from the environment.
+* An issue-port field of 00 is taken as 11 (either port).
+* Tags are reused under the rule of the interface specification (section Wakeup inputs). Rename
+  must not give a destination tag to a new micro-op until every wakeup of the tag's previous
+  producer has been sent at least two cycles earlier, and must never give one tag to two micro-ops
+  in flight. Where the rule is broken, the outcomes are the ones listed under Collisions in the
+  same specification.
+
+Load-store unit
+---------------
+
+* A load tag valid in cycle t makes every source with that tag ready, so a dependent can be granted
+  in t+1 and is on its issue port in t+3.
+* In the base revision ``ld_cancel`` is unread. It may be tied low or driven as in the final
+  revision.
+* In the final revision, ``ld_cancel`` in cycle t cancels the wakeups made by the load tags of cycle
+  t-2 and everything that followed from them through grants. The block squashes the affected
+  micro-ops itself.
+* After a cancel, the load-store unit must send again every load tag of cycle t-2 that was valid,
+  hits included, because one cancel line covers both load tags and does not say which one missed.
+  A unit that resends only the miss leaves the dependents of the hit waiting forever.
+
+Execution pipes
+---------------
+
+* A completion tag must be sent for every producer that is not single-cycle.
+* Issue port p belongs to bank p/2, bank port p%2. Each bank's two ports have their pins on the
+  east edge at the bank's height, so each pipe sits beside its own bank.
+* ``iss_valid[p]`` marks a micro-op for one cycle, exactly as it was dispatched. Every dispatched
+  micro-op appears on an issue port exactly once. The ports are driven from the top's staging
+  registers.
+* ``iss_shadow`` is always 0 in both revisions. A micro-op whose load wakeup is cancelled is
+  squashed inside the block before it reaches the issue ports, so the pipes need no squash for the
+  scheduler's speculation.
+
+Clocks and resets
+-----------------
+
+* ``clk`` is 900 MHz (1.111 ns) and ``cfg_clk`` 100 MHz. The two are asynchronous. In scan shift
+  both run at 100 MHz.
+* ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins, and the block
+  synchronizes them. Their release needs no relation to either clock.
+* ``rst_n`` must stay low for at least 32 ``clk`` cycles and ``cfg_rst_n`` for at least 4
+  ``cfg_clk`` cycles. Each clock must run while its reset is low.
+* Either reset may be applied alone, and the other domain keeps running. A core reset drops the
+  micro-ops in flight, and ``disp_ready`` rises on the fourth ``clk`` edge after the block's first
+  synchronizer stage samples ``rst_n`` high.
+* Core-clock skew inside the block is within 100 ps across its hierarchy. The clock pins'
+  insertion delays come with the Liberty views.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port on ``cfg_clk``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, holds them until ``reg_ack``
+rises, lowers ``reg_req`` and starts no new request until ``reg_ack`` has fallen. The registers are
+listed in the interface specification (section Registers).
+
+* While the core is in reset, a core-side access (CTRL and the counters) waits with ``reg_ack`` at
+  0 until the core has left reset, and is then performed and acknowledged. No write is acknowledged
+  without taking effect.
+* STATUS (address 0x01) and unlisted addresses are answered by the ``cfg_clk`` side alone, so
+  STATUS bit 0 shows a core reset at any time. Software that must not wait reads STATUS first.
+* While ``cfg_rst_n`` is low, ``reg_ack`` is 0 and no request is accepted.
+
+Scan
+----
+
+* There are five chains on ``scan_in[4:0]`` and ``scan_out[4:0]``, all on the south edge. Chains 0
+  to 3 are clocked by ``clk`` and chain 4 by ``cfg_clk``.
+* ``scan_en`` is 1 in shift and 0 in functional mode. It also enables every clock gate in shift.
+* Shift runs at 100 MHz on both clocks, with every scan port budgeted at 40% of the clock.
+* The eight waiting-buffer SRAMs are not on the chains.
+
+Power
+-----
+
+* The supplies are ``VDD`` and ``VSS``, at 0.63 V for the SS corner.
+* The core's grid feeds the block at bump sites, each rail on a 50 um grid, which land on the
+  block's top straps (M8 and M9). The sites are given in the Lunenburg-ISQ design plan (section
+  Power grid).
+* Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
+  sources. The drop of the core's grid up to the sites is outside this figure.
+* Each of the eight SRAMs counts 1.5 mW. The block's power from the sustained workload is recorded
+  in the runs record once it is measured.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from a clean checkout. The paths are given for the base
+revision. The final revision's views have the same names under ``build/isq_top_eco/final/``.
+
+=============  =================================================  ==================================
+view           path                                               contents
+=============  =================================================  ==================================
+GDS            ``build/isq_top/final/isq_top.gds``                the whole block, partitions and
+                                                                  SRAMs merged
+LEF            ``build/isq_top/final/isq_top.lef``                outline, pins and blockages
+Liberty        ``build/isq_top/final/isq_top_ss.lib``             SS, 0.63 V, 100 C
+Liberty        ``build/isq_top/final/isq_top_ff.lib``             FF
+netlist        ``build/isq_top/final/isq_top.v``                  the whole hierarchy
+SPEF           ``build/isq_top/final/isq_top.spef``               the top, with each partition's
+                                                                  own SPEF beside it
+SDC            ``build/isq_top/final/isq_top.sdc``                functional mode
+SDC            ``build/isq_top/final/isq_top_shift.sdc``          scan shift
+=============  =================================================  ==================================
+
+Two revisions
+-------------
+
+The block is delivered twice, as the base revision and as the final revision with speculative
+load-hit wakeup. Their outlines, pins and pin order, partition places, SRAM places and power grid
+are identical, so one chip floorplan, one bump plan and one set of routes to the pins serve both.
+They differ in timing views and in the load-store unit's duty after a cancel.

@@ -1,0 +1,528 @@
+Lunenburg-ISQ design plan
+=========================
+
+Lunenburg-ISQ is the instruction scheduler of one server core, built in ASAP7 for 900 MHz at SS
+(0.63 V, 100 C). Rename hands it up to four micro-ops a cycle. Steering sends a micro-op with at
+most one unready source straight to one of four issue-queue banks, and holds a micro-op with two
+unready sources in a 128-entry in-order waiting buffer until one source is ready. Each bank wakes
+and selects its entries in a one-cycle loop and drives two issue ports.
+
+The block is a top level with two hardened partitions, the bank (placed four times) and the steer.
+What is seen at the ports and registers is stated cycle by cycle in the Lunenburg-ISQ interface
+specification, and this plan gives the structure, floorplan and clocking behind it.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 44 16
+
+   * - level
+     - module
+     - instances
+     - contents
+     - cells (estimate)
+   * - top
+     - ``isq_top``
+     - one
+     - cross-bank wakeup registers (``u_wake0`` to ``u_wake3``), credit counters (``u_credit0``
+       to ``u_credit3``), issue staging (``u_issue0`` to ``u_issue3``), register port
+       (``u_regport_cfg``, ``u_regport_core``), reset synchronizers (``u_rst_sync``,
+       ``u_cfg_rst_sync``), port buffers
+     - 10,000
+   * - bank partition
+     - ``isq_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - entries, tag comparators, age matrix, select, grant-to-tag mux, payload read, the
+       previous cycle's wakeup tags
+     - 22,000 each
+   * - steer partition
+     - ``isq_steer``
+     - ``u_steer``
+     - dispatch queue, wakeup input registers, scoreboard, producer-bank table, steering,
+       waiting buffer with eight SRAMs
+     - 18,000, perhaps 24,000
+
+The levels add up to about 116,000 cells (10,000 + 4 x 22,000 + 18,000). The sign-off
+configurations and the locked limits use the level names ``isq_top``, ``isq_bank`` and
+``isq_steer``.
+
+The four banks are identical and the top overrides no parameter. The bank's size is ``ENTRIES``,
+which the architecture allows from 16 to 24. It is set after the first
+synthesis to the value whose cell count comes nearest 22,000, which is 24 (see Measured).
+
+Clocks and modes
+----------------
+
+=========  ======================  ========  ========  =============================================
+clock      pin                     func      shift     logic
+=========  ======================  ========  ========  =============================================
+clk        west edge, middle       1.111 ns  10 ns     everything except the register port's
+                                                       ``cfg_clk`` side
+cfg_clk    south edge              10 ns     10 ns     the register port's ``cfg_clk`` side and
+                                                       scan chain 4
+=========  ======================  ========  ========  =============================================
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1 and both clocks
+run at 100 MHz. The two clocks are asynchronous to each other. The constraints declare them as
+asynchronous groups because every signal that crosses passes a two-flop synchronizer (``isq_sync``),
+and the address and data that it qualifies are held stable by the register port's handshake.
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode. Timing at SS carries 5% OCV
+derates, and 10% on the SRAMs, which have a typical view only.
+
+The block has full scan in five chains. Chains 0 to 3 run on ``clk``. They start and end at the
+south edge and thread north to south through ``u_steer`` and ``u_bank0`` to ``u_bank3``, each of
+which has four chain segments (``scan_in`` on its north edge, ``scan_out`` on its south edge), and
+they pick up the top's core flops in the channels. Chain 4 runs on ``cfg_clk`` through the register
+port's ``cfg_clk`` side. The SRAMs are not scanned.
+
+Clock gating is used where a wide register loads rarely. Each bank entry's payload loads only on
+allocation, behind its own ``isq_clock_gate``, whose test enable is ``scan_en``.
+
+Resets
+------
+
+Each clock has its own reset, ``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Both are
+active low and asynchronous at the pins. ASAP7 scan flops have no asynchronous reset, so every flop
+resets synchronously:
+
+* Each reset passes a two-flop synchronizer at the top (``u_rst_sync``, ``u_cfg_rst_sync``).
+* The core reset then passes one register in the top, which resets the top's core logic and drives
+  the partitions' ``rst_n``, and one register inside each partition.
+* With e the ``clk`` edge at which the first synchronizer stage samples a new level of ``rst_n``,
+  the top's core logic sees it after edge e+2 and the partitions after edge e+3.
+
+A few flops have no reset. The synchronizer stages and the reset registers carry the reset itself.
+The register port's read-data hold register keeps its value so that a core reset cannot tear a
+read. Payload registers that are only read behind a valid bit, such as the bank entries' payloads,
+need none.
+
+The minimum lengths are stated in the interface specification (section Resets), 32 ``clk`` cycles
+for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. The longest need of the core reset is that
+the core-in-reset level pass the ``cfg_clk`` synchronizer and show in STATUS, which takes three
+``cfg_clk`` cycles (30 ns, or 27 ``clk`` cycles). Thirty-two cycles are 35.6 ns, so they cover it
+with about 5 ns to spare, and they cover the four edges of synchronizer and reset registers many
+times over. Both clocks must run while their resets are low. A reset of one domain leaves the other
+domain running.
+
+Pipeline
+--------
+
+A group that is on the dispatch pins in cycle 0 leaves on its issue ports in cycle 6 when its
+sources are ready and nothing contends, one cycle inside the seven allowed.
+
+=====  =========  ==========================================================================
+cycle  level      work
+=====  =========  ==========================================================================
+0      steer      the group is transferred into the dispatch queue
+1      steer      stage 1 with scoreboard and producer-bank reads (8 ports each), dependences
+                  inside the group and wakeup compare
+2      steer      stage 2 with steering of up to four new and two released micro-ops, wakeup
+                  compare and the dispatch-bus register (six slots)
+3      bank       entry write from the dispatch bus, with wakeup compare
+4      bank       request, oldest-ready select, grant, grant-to-tag mux, wakeup in the same bank
+5      bank, top  payload read of the granted entry into the top's issue staging register
+6      top        issue port valid
+=====  =========  ==========================================================================
+
+The dispatch bus from the steer's dispatch-bus register to the entry write closes in one cycle,
+about 615 of 1,111 ps to the farthest bank by estimate. No spare register is placed on it, because a
+stage that does not compare tags would lose every wakeup of its cycle.
+
+Wakeup loop
+~~~~~~~~~~~
+
+A grant in cycle t in bank A drives its destination tag to the entries of bank A in the same cycle,
+so a dependent in bank A is granted in t+1. The grant tag is also captured at the end of t by bank
+A's cross-bank wakeup register in the top, which drives it in t+1 to the other banks and to the
+steer, so a dependent in bank B is granted in t+2. Every entry compares each of its two source tags
+with twelve tags in every cycle: its own bank's two grants of that cycle, the six registered grants
+of the other banks, the two load tags and the two completion tags.
+
+Wakeup in flight
+~~~~~~~~~~~~~~~~
+
+The steer registers every wakeup input (registered grant tags, load tags and completion tags) once
+at its boundary. The registered grant tags would otherwise travel up to about 335 um from bank 3's
+wakeup register to the steer's south pins, about 750 ps by the estimate of the cross-bank wire
+(see Timing budgets), which would leave about 75 ps for the tag decode, the merge with the
+scoreboard read and setup. The steer therefore sees load and completion tags one cycle late and
+grants two cycles late.
+
+Each bank's entry write makes up for this. It compares the sources of the two written micro-ops
+with 26 tags: its own two grants, the eight registered grant tags, the two load tags and the two
+completion tags of the cycle, and the registered grant, load and completion tags of the cycle
+before, which the bank holds in a register of its own. The table follows a group that is in stage 1
+in cycle t and shows that every cycle's tags are seen once.
+
+=======================  =========  ===========================  ==============================
+where                    cycle      load and completion tags of  grants of
+=======================  =========  ===========================  ==============================
+scoreboard read          t          t-2 and earlier              t-3 and earlier
+stage 1 compare          t          t-1                          t-2
+stage 2 compare          t+1        t                            t-1
+entry write compare      t+2        t+1 and t+2                  t and t+1, own bank's t+2
+entry, every cycle       t+3 on     the same cycle               own bank's the same cycle,
+                                                                 other banks' one cycle later
+=======================  =========  ===========================  ==============================
+
+A held stage keeps comparing in every cycle that it is held, so no cycle drops out. A micro-op
+written into the waiting buffer in cycle w is first looked at by its head-window slot in cycle w+3,
+when the scoreboard shows the load and completion tags up to w+1 and the grants up to w, and the
+slot compares the tags that the steer sees in that cycle. The scoreboard thus covers the cycles in
+which a micro-op sits in the SRAMs.
+
+Inside a group, a source that names the destination of an older micro-op of the same group is
+unready whatever the scoreboard says, and two valid sources on one tag count as one unready source.
+
+Units
+-----
+
+Steering
+~~~~~~~~
+
+Steering puts a micro-op with one unready source into the bank of that source's producer when that
+bank is available, so that a dependent chain stays in one bank and issues one link a cycle. Other
+micro-ops go to the available bank with the most free entries. A 256-entry producer-bank table,
+written at steering and read in stage 1, gives the producer's bank. The table's read is one cycle
+older than the previous group's write, so steering forwards the banks chosen in the previous cycle,
+and those of older micro-ops of the same group, ahead of the table's output.
+
+Candidates are placed in age order (the two release lanes, then the four group slots), and each
+placement is seen by the ones after it. A new group is placed whole or not at all. Within its bank
+a micro-op is bound to an allowed issue port, the one that the bank's last placement did not use
+when both are allowed. Each bank takes at most two micro-ops a cycle, so the third link of a chain
+inside one group goes to another bank and costs that chain one cycle.
+
+Waiting buffer
+~~~~~~~~~~~~~~
+
+The buffer holds 128 entries in order, in four SRAM banks chosen by the low two bits of the entry
+index. Each SRAM bank is two ``fakeregfile_32x46`` macros side by side, so a word has 92 bits, the
+80-bit micro-op and 12 bits of state. Four consecutive entries are written and read each cycle,
+one in each SRAM bank, and no word is read in the cycle in which it is written.
+
+A head window of four flop slots, one for each SRAM bank, is read ahead from the SRAMs. A loaded
+slot reads the scoreboard for both sources (8 read ports in all) and compares them with the steer's
+wakeup tags. Entries leave from the head in order once either source is ready, up to two a cycle,
+into a release register with two lanes of its own. Steering takes four new and two released
+micro-ops in the same cycle, so a buffered micro-op costs dispatch no slot and the dispatch bus has
+six slots.
+
+Reserved entry
+~~~~~~~~~~~~~~
+
+Steering never gives new dispatch the last free entry of a bank while the waiting buffer holds
+micro-ops. Without the reserve, younger micro-ops that depend on the buffer's head can fill every
+bank, and the head can never leave. A released micro-op may take the last entry.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard is 256 ready bits in flops, all set at reset. It has sixteen read ports (eight in
+stage 1, eight at the head window), twelve set ports (the steer's registered copies of the eight
+grant tags, two load tags and two completion tags) and four clear ports (the destinations of the
+group that leaves stage 1). Where a set and a clear meet on one tag, the clear wins.
+
+Bank
+~~~~
+
+A bank holds ``ENTRIES`` entries. Each entry holds its 80-bit payload, two source tags with a flop
+comparator each, two ready bits and its bound port. An age matrix orders the entries, and each port
+grants its oldest ready entry bound to it. The granted index is registered and the payload is read
+in the next cycle. An entry is freed when it is granted.
+
+The entry write first picks the bank's (at most two) valid bus slots and then compares their four
+sources with the 26 tags of the entry write, so only four of these wide comparators are built. The
+bank reports its frees on ``free_count[2:0]``, which is wide enough for the final revision, where
+four entries can free at once.
+
+Credits
+~~~~~~~
+
+The top keeps each bank's free-entry count, less steering's allocations, and passes the counts to
+steering. Steering also subtracts the allocations that it is driving on the dispatch bus, which the
+counts do not show yet, so no micro-op is ever sent to a full bank.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a 32-bit four-phase request/acknowledge port on ``cfg_clk``. It holds the
+control register (bank enable mask, steering mode), counters of issued micro-ops, dispatch stall
+cycles and buffer releases, and occupancy. These live in the core domain, and a core-side access
+crosses to it and back by a request/acknowledge handshake through two-flop synchronizers.
+
+A synchronized copy of the core-in-reset state reaches the ``cfg_clk`` side. While it shows the
+core in reset, a core-side access waits without acknowledge. Once it shows the core out of reset,
+the access is sent to the core, performed and acknowledged. No port thus accepts a transfer while
+the logic behind it is in reset, and no write is acknowledged without taking effect. STATUS and
+the unmapped addresses are answered by the ``cfg_clk`` side alone, so STATUS stays readable during
+a core reset, and software that must not wait reads it first.
+
+The core-side read-data hold register has no reset and changes only on a new read, so a core reset
+during a read cannot tear the data that the ``cfg_clk`` side captures.
+
+Wrappers
+~~~~~~~~
+
+SRAMs (``isq_wbuf_ram``), clock gates (``isq_clock_gate``, the ICG cell with its test enable on
+``scan_en``) and synchronizers (``isq_sync``) are used only through wrappers. The platform's model
+of ``fakeregfile_32x46`` has the wrong ports and ORs its writes, so the project models the macro
+from the pins of its LEF. Whole words are written, so ``wmask_in`` is tied high. Both macro clocks
+(``rclk``, ``wclk``) are ``clk``.
+
+Final revision
+--------------
+
+The final RTL drop makes load-tag wakeups speculative for two cycles. ``ld_cancel`` in cycle t
+cancels the wakeups made by the load tags of cycle t-2 and every wakeup that followed from them
+through grants. It adds:
+
+* A two-bit shadow on each woken source, carried by grant tags, registered grant tags and
+  dispatch-bus slots (``gnt_shadow``, ``wake_shadow``, ``alloc_shadow``).
+* Entries that issue under a shadow stay allocated until the shadow closes and are re-armed on a
+  cancel, so up to four entries of a bank can free in one cycle.
+* A squash inside the block of a granted micro-op whose shadow is cancelled before it reaches the
+  issue staging register, so ``iss_shadow`` stays 0 in both revisions.
+* In the steer, a store of the recent shadowed load and grant tags, which clears their scoreboard
+  bits on a cancel and returns their shadows with scoreboard reads.
+
+The squash sits inside the block because the pipes would see the cancel only after the micro-op.
+With a load tag in cycle 10, its dependent is granted in 11 and is on the pins in 13, and the
+cancel arrives in 12, while the payload read is still on its way to the staging register.
+
+The final revision also requires the load-store unit to send again, after a cancel, every load tag
+of cycle t-2 that was valid, hits included, because one cancel line covers two load tags.
+
+The base revision has every pin of the final revision. It leaves ``ld_cancel`` unread and drives
+every shadow output low, and its netlist checks list these pins with that reason. The final
+revision is a patch on the frozen RTL, implemented from the base floorplan database. Its sign-off
+has the same limits and a frozen table that holds the outlines, partition places, pins and pin
+order, SRAM places and power grid to the base layout.
+
+The final revision adds about 8% to each bank, on the wakeup-select loop. The bank therefore starts
+at 49% on the base netlist and lands near 53% (49% x 1.08 = 52.9%) in the same outline, and the
+base loop keeps at least 100 ps of slack for the shadow logic. The steer starts at 53% on the base
+netlist, and the shadowed-tag store is added in the final revision within the same outline. Its
+area is estimated before the steer's outline is frozen at the first synthesis, so that the outline
+leaves room for it.
+
+Floorplan
+---------
+
+The outline is a north-south strip between the load-store unit on the west and the execution
+cluster on the east. The partitions are stacked north to south in data-flow order, ``u_steer`` at
+the north where dispatch enters, then ``u_bank0`` to ``u_bank3``.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Utilization is cell area (taps and macros included) over the core, measured at the floorplan with
+the scan flops in and before repair. Cell areas below are estimates.
+
+* The bank's 22,000 cells at about 0.11 um2 are 2,420 um2. At 49% the core is 2,420 / 0.49 =
+  4,940 um2, so we take 68 x 73 um (4,964 um2).
+* The steer's 18,000 cells at about 0.10 um2 are 1,800 um2, and eight SRAMs of 6.08 x 16.8 um add
+  8 x 102 = 817 um2, for 2,617 um2. At 53% the core is 4,940 um2, the same 68 x 73 um as a bank.
+* The steer's sixteen scoreboard read ports and eight producer-table read ports may bring it nearer
+  24,000 cells, which is 3,217 um2 and a core of about 6,070 um2 at 53%. The strip keeps room for
+  68 x 93 um, and the steer's outline follows its first synthesis.
+
+Stack and outline
+~~~~~~~~~~~~~~~~~
+
+================================  ========  ===============================================
+row, north to south               height    contents
+================================  ========  ===============================================
+north channel                     5 um      dispatch port buffers
+``u_steer``                       73 um     93 um with the larger steer
+channel                           10 um     dispatch-bus repeaters
+``u_bank0``                       73 um
+channel                           10 um     bank 0's wakeup register and credit counter
+``u_bank1``                       73 um
+channel                           10 um     bank 1's wakeup register and credit counter
+``u_bank2``                       73 um
+channel                           10 um     bank 2's wakeup register and credit counter
+``u_bank3``                       73 um
+south channel                     12 um     bank 3's wakeup register and credit counter,
+                                            register port, reset synchronizers, scan buffers,
+                                            ``cfg_clk`` tree
+================================  ========  ===============================================
+
+* The west channel (6 um, load tags and cancel, the clock trunk), the 68 um partitions and the
+  east channel (12 um, issue staging beside each bank, completion tag buffers) sum to 86 um.
+* The height is 5 + 73 + 4 x (10 + 73) + 12 = 422 um, or 442 um with the 93 um steer.
+* The aspect ratio is 422 / 86 = 4.9, or 442 / 86 = 5.1, both about the 1:5 asked for.
+
+Every top channel is at most 12 um wide. A bank's wakeup register sits in the channel just south
+of it, because the grant tag leaves the bank's south edge late in the cycle.
+
+Pin edges
+~~~~~~~~~
+
+Every pin, at the top and on the partitions, lies on M5 at the north and south edges and on M4 at
+the east and west edges. Both have a 48 nm pitch, so the partitions' pins meet the top's tracks.
+
+============  ===================================================  =====  ==================
+edge          pins                                                 count  tracks on the edge
+============  ===================================================  =====  ==================
+top north     dispatch (``disp_*``)                                325    1,791
+top west      load tags and cancel, ``clk``, ``rst_n``, middle     21     8,791
+top east      each bank's issue ports at its height                166    1,520 a bank
+top east      completion tags, at the middle bank                  18
+top south     register port, scan, ``cfg_clk``, ``cfg_rst_n``      86     1,791
+bank north    dispatch bus, scan in                                532    1,416
+bank south    grants, registered grants, frees, scan out           117    1,416
+bank east     completion tags, issue outputs                       184    1,520
+bank west     load tags, cancel, clock, reset, ``scan_en``         22     1,520
+steer north   dispatch, scan in                                    329    1,416
+steer south   dispatch bus, registered grants, credits, control,   673    1,416
+              scan out
+steer west    load tags, cancel, clock, reset, ``scan_en``         22     1,520
+steer east    completion tags                                      18     1,520
+============  ===================================================  =====  ==================
+
+Load tags and cancel enter at the middle of the west edge and fan north and south. Completion tags
+enter at the middle of the east edge, beside ``u_bank1``. Each bank's issue pins are on the top's
+east edge at the bank's height, beside its issue staging.
+
+SRAM columns
+~~~~~~~~~~~~
+
+In the steer the eight SRAMs stand in two columns of four along its west and east edges. A column
+is 4 x 16.8 = 67.2 um tall within the 73 um core and 6.08 um wide, so the two columns take 12.2 um
+of the 68 um width and leave about 56 um for the waiting-buffer logic between them. Each row holds
+one SRAM bank, its low half (``u_low``) in the west column and its high half (``u_high``) in the
+east column. The macro's pins are on its west side, so the west column is mirrored and both columns
+face the logic.
+
+M7 buses
+~~~~~~~~
+
+Partitions route M2 to M6 and the top routes up to M7. M7 runs north-south, so the top's long
+buses run on M7 over the partitions, with their repeaters in the channels. A bank is 68 um wide,
+which is 1,062 M7 tracks at 64 nm. Over bank 0 the dispatch bus (546 wires), the registered grants
+(88) and the load tags (19) take about 650 of them before power straps, so M7 congestion is judged
+at the top's first global route.
+
+Clock and power
+---------------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge. A trunk in the west channel runs north and south,
+with matched branches into the channels that feed each partition's clock pin (west edge, middle)
+and the top's registers. Each partition builds its own tree, and its insertion delay is passed to
+the top, which balances its branches against it so that core-clock skew across the hierarchy stays
+within 100 ps. The skew is measured by flat timing of the whole strip. ``cfg_clk`` has its own small
+tree in the south channel.
+
+Power grid
+~~~~~~~~~~
+
+* The partitions have M1 rails, M5 and M6 straps and supply pins on M6.
+* The top has M7 straps over the whole strip, dropped onto the partitions' M6 straps, with M8 and M9
+  straps above.
+* The block is fed from the core's grid at bump sites, each rail on a 50 um grid. The sites lie
+  in two columns, 18 um and 68 um from the west edge. Along the strip VDD sites are at
+  25, 75 and so on to 375 um from the north edge, and VSS sites at 50, 100 and so on to 400 um,
+  eight of each rail a column. They are given to sign-off as the power sources.
+* Each SRAM counts 1.5 mW, 12 mW for the eight in the steer's two columns.
+
+Static IR drop is within 3% per rail for the whole block (18.9 mV at 0.63 V). The drops of the
+levels add, so the top takes 2% (12.6 mV) from the bump sites to the partitions' supply pins and
+each partition 1% (6.3 mV) from its pins to its cell rails.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF. Inputs and outputs are
+referred to the clock at the pin, and what is left inside is the period less the budget and the
+30 ps setup uncertainty. Hold is checked with 10 ps uncertainty and no external delay.
+
+==================================  =========  ========  ===========  ==========================
+port                                direction  budget    left inside  note
+==================================  =========  ========  ===========  ==========================
+``disp_valid``, ``disp_uop``        in         500 ps    581 ps       dispatch queue at the
+                                                                      north edge
+``disp_ready``                      out        500 ps    581 ps       about 100 ps after the flop
+``ld_valid``, ``ld_tag``,           in         555 ps    526 ps       tightest port budget
+``ld_cancel``
+``cpl_valid``, ``cpl_tag``          in         445 ps    636 ps
+``iss_valid``, ``iss_uop``,         out        445 ps    636 ps       straight from the staging
+``iss_shadow``                                                        register
+``reg_*``                           in, out    4,000 ps  5,970 ps     40% of the 10 ns
+                                                                      ``cfg_clk``
+every port in ``shift``             in, out    4,000 ps  5,970 ps     40% of the 10 ns clock
+==================================  =========  ========  ===========  ==========================
+
+``disp_ready`` is driven straight from a register placed at the steer's north edge. Of its 581 ps,
+the clock's insertion delay to that register and its clock-to-q take about 480 ps by estimate, which
+leaves about 100 ps for the wire to the pin.
+
+Internal paths
+~~~~~~~~~~~~~~
+
+Every figure in this table is an estimate from Liberty tables and arithmetic, and the SRAM figures
+rest on the macro's typical view alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - path
+     - estimate at SS
+     - available
+     - plan
+   * - bank wakeup-select loop
+     - about 790 ps in LVT
+     - about 1,040 ps
+     - 1,111 ps less 30 ps uncertainty and about 40 ps of clock-to-q and setup. LVT on the loop.
+       At least 100 ps of the 250 ps left are kept for the final revision's shadow logic, so the
+       base loop must close at about 940 ps.
+   * - load tag to the farthest bank's comparators
+     - about 480 ps
+     - 526 ps
+     - Pins at mid-height, LVT buffers, load matches merged last into the ready bit.
+   * - registered grant to the farthest bank
+     - about 570 ps
+     - 981 ps
+     - 1,111 ps less 30 ps uncertainty and the 100 ps skew allowed between levels. The tag crosses
+       up to about 255 um (bank 3's register to bank 0's pins), 60% of the 422 um strip, at about
+       2.2 ps a micrometre.
+   * - registered grant to the steer
+     - about 750 ps
+     - 981 ps, less the route inside the steer
+     - About 335 um (4 x 73 + 4 x 10 um and the offset across the strip) at the same rate. After the
+       route inside the steer to its stage-1 logic, about 75 ps would be left for decode, merge and
+       setup, so the steer registers the tags at its boundary.
+   * - dispatch bus to the farthest bank
+     - about 615 ps
+     - 1,111 ps
+     - About 260 um from the steer's south edge to bank 3's north pins. One cycle, no spare stage.
+   * - SRAM read
+     - about 316 ps
+     - one cycle
+     - 218 ps in the typical view times 1.45, the kit's SS to TT ratio, in place of the 10% derate.
+   * - SRAM input hold at FF
+     - 44 to 54 ps from a flop
+     - 60 ps needed
+     - The macro asks 50 ps on every pin, plus 10 ps uncertainty, so a flop falls 6 to 16 ps short.
+       A hold buffer goes on every SRAM input (58 a macro, 464 in all), in the macro halo.
+
+Cells
+~~~~~
+
+LVT is used throughout and is not limited. SLVT goes only where LVT misses, and is held to at most
+25% of the cells of each level and of the whole block.
+
+Measured
+--------
+
+The first synthesis and placement figures are recorded in the runs record.

@@ -1,0 +1,158 @@
+Lunenburg-ISQ verification plan
+===============================
+
+The block is verified against the Lunenburg-ISQ interface specification by a reference model of the
+core-clock domain and a self-checking top-level testbench. The testbench is written from the
+specification and the model, not from the RTL. Sign-off runs it on the RTL and on the netlists, and
+the project's own scripts cover the targets that sign-off does not measure.
+
+Reference model and vectors
+---------------------------
+
+``model/isq_model.py`` is a cycle-exact model of the core-clock domain as seen at the top-level
+ports. It takes ``ENTRIES`` from the shared package, so the model follows the bank's size. Where the
+model and the specification disagree, the specification is right and the model is fixed.
+
+``model/gen_vectors.py`` drives the model with directed and random traffic and writes one vector
+file per case into ``tests/cases`` (``make vectors``). Each file holds the inputs of every cycle and
+the expected outputs of every cycle (``disp_ready``, ``iss_valid`` and ``iss_uop``), and the
+workload's file also holds the window over which its throughput is measured. Every file is rebuilt
+byte-identical from fixed seeds. Each case also checks its own intent on the model before the file
+is written (for example that the workload sustains 4.000 micro-ops a cycle, or that a consumer is
+granted in the cycle that the specification gives), and the generator stops on the first failed
+check.
+
+Testbench
+---------
+
+``tb/isq_tb.sv`` instantiates ``isq_top`` once and is selected by ``+test=NAME``. Ten of its runs
+replay a vector file and compare the outputs with the model's in every cycle. The ``regport`` run
+replays one too, under its register traffic. The ``regport`` and ``resets`` runs drive the register
+port on its own asynchronous clock and check the rules of the specification directly, because the
+phase between the clocks decides the cycle in which an acknowledge lands. Every run also checks
+that each dispatched micro-op appears exactly once on an issue port, unchanged, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - About 1,100 cycles of four micro-ops a cycle with buffered micro-ops mixed in. Dispatch never
+       stalls in the window, and the run prints the figure ``uops_per_cycle``, whose goal is at
+       least 4.0. Its activity gives the power.
+   * - ``test=chains``
+     - Chains with one link a group in back-to-back groups (the forwarding ahead of the
+       producer-bank table), two links in a group, three and four links in a group (the third link
+       in another bank, one cycle later), and a chain started by a load tag. Each link in one bank
+       is granted the cycle after its producer.
+   * - ``test=crossbank``
+     - Arrival to issue in six cycles with ready sources, a producer and its dependents in one
+       group, and dependents waiting in other banks, granted two cycles after their producer.
+   * - ``test=inflight``
+     - A producer's tag of each kind (load, completion, grant in the consumer's bank, grant in
+       another bank) lands at every offset from four cycles before to seven cycles after the
+       consumer's arrival. This covers the scoreboard read, both steer stages with their registered
+       tags, the entry write with its previous-cycle tags, and the entry. Also two sources on one
+       tag.
+   * - ``test=wbuf``
+     - The head window's first look three cycles after a write, a buffer filled to 128 with its head
+       held and then drained two a cycle in order, and releases that wait for free lanes while the
+       banks are full.
+   * - ``test=banks``
+     - Full banks with dispatch stalled and then recovering, the last entry of each bank kept for
+       the waiting buffer, and stalls under mixed traffic with a busy buffer.
+   * - ``test=disable``
+     - Banks disabled while they hold entries drain and take nothing new. With every bank disabled,
+       buffer-only groups pass and the first group for a bank stops dispatch. Steering mode 1.
+   * - ``test=core_reset``
+     - Two core resets in mid-traffic. Micro-ops in flight are dropped, ``disp_ready`` is 0 through
+       the reset and 1 again from edge e+4.
+   * - ``test=regport``
+     - Register traffic on ``cfg_clk`` under dispatch traffic. CTRL, the counters against the
+       testbench's own counts, occupancy, unlisted addresses and writes to read-only registers.
+   * - ``test=resets``
+     - Both resets at their minimum length from power-up, each alone and both together. STATUS and
+       an unlisted address during a long core reset, and a write and a read held over it. A core
+       reset in each ``clk`` cycle of a write and of a read, a ``cfg_clk`` reset in each
+       ``cfg_clk`` cycle of both, resets in mid-traffic, and an access in the first cycle after
+       each reset.
+   * - ``test=random,seed=1``
+     - Random traffic in bursts, with every issue-port pattern, spurious wakeups and ``ld_cancel``
+       toggling (unread at base).
+   * - ``test=random,seed=2``
+     - The same with CTRL changes between phases (bank enables and steering mode).
+
+A core reset can meet an access that the core has already performed while its acknowledge is
+still crossing back to ``cfg_clk``. Such an access may still be acknowledged, with the data read
+before the reset, up to 40 ns after ``rst_n`` falls. The window is three ``clk`` edges of the reset
+synchronizer, two ``cfg_clk`` synchronizer stages, the ``reg_ack`` register and one ``cfg_clk``
+cycle of sampling. In that window the testbench accepts either outcome, and outside it only the
+specified one.
+
+Sign-off
+--------
+
+The sign-off command runs, for ``isq_top``, ``isq_bank`` and ``isq_steer``:
+
+* The twelve runs on the RTL, which must all pass within 40 s together.
+* The twelve runs on the synthesized and on the final netlists, from three random start states and
+  from all ones, so the resets are also tested from a random start.
+* Coverage, where the runs together reach 90% of the RTL's lines and of its branches.
+* Mutants, where the runs catch at least 26 of 30 drawn mutants and 14 of 20 in control logic.
+
+It also checks equivalence, the clock-domain crossings, timing in both modes, and the layout, power
+and physical checks. Those are part of sign-off and not of this plan.
+
+Project checks
+--------------
+
+These scripts cover the targets that the sign-off command does not measure. Each must be seen to
+fail once on a bad input before it is relied on, and each fails when it cannot run (a missing file
+or report section, an unparsed line, a crash or a time-out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - pass condition
+   * - scan shift
+     - A pattern shifted through each of the five chains on the stitched netlist in shift mode comes
+       out unchanged after the chain's length.
+   * - four-state reset
+     - In a short four-state simulation from unknown state, with both resets at their minimum, no
+       control output (``disp_ready``, ``iss_valid``, ``reg_ack``) is unknown after reset.
+   * - flat timing
+     - Setup at SS and hold at SS and FF across the whole strip with every level's parasitics,
+       including the registered-grant paths and the port budgets at the top.
+   * - skew
+     - Core-clock skew across the hierarchy, from flat timing, is at most 100 ps.
+   * - SLVT share
+     - At most 25% of the cells of each level and of the whole block.
+   * - utilization and channels
+     - Bank 49% and steer 53% at the floorplan, and every top channel at most 12 um wide.
+   * - pins and layers
+     - Pin sides as planned, partitions routed on M2 to M6 and the top up to M7, keep-outs, macro
+       orientation and scan chains.
+   * - IR per level
+     - Static IR drop within 2% at the top and 1% in each partition, so the sum stays within 3%.
+
+CI runs the testbench on every landing (``signoff run --only lock,design,bench``), the early check
+on every level, the flow through global placement of the bank followed by equivalence of its last
+netlist with the RTL, and the floorplan and scan script on the placed bank.
+
+Not yet run
+-----------
+
+* Coverage and mutants are not yet in CI. Mutants join from the first landing whose testbench
+  passes, and coverage from RTL freeze.
+* The final-revision runs are not written. They must cover a cancel with a dependent in each
+  in-flight cycle and in the head window, one hit cancelled together with one miss, four shadowed
+  entries freed in one cycle with the credits checked, and a read of a cancelled tag's scoreboard
+  bit.
+* No gate-level run has been done yet, so the resets have not yet been tested from a random start
+  state.
+* Flat timing and routed timing have not been run.

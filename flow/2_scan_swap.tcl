@@ -1,0 +1,69 @@
+source flow/common.tcl
+open_stage 1_floorplan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+# UNSCANNABLE FLOPS
+# Every flop must have a scan twin, since the design has full scan.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DFFHQNx[123]_} $master]} {
+        error "flop [$inst getName] ($master) has no scan twin"
+    }
+}
+
+# SCAN FLOPS
+# DFFHQNx1 to x3 become SDFHx1 to x3 of the same threshold flavour. The masters differ in
+# their pins, so each flop is made anew under its old name. SE goes to scan_en, and SI waits
+# for stitching after global placement.
+set swapped 0
+foreach inst [instances_of DFFHQNx*] {
+    regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] - size flavour
+    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    set name [$inst getName]
+    set nets {}
+    foreach term {CLK D QN} {
+        dict set nets $term [[$inst findITerm $term] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {term net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $term] connect $net
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+global_connect
+puts "scan flops: $swapped"
+
+lassign [utilization] cell_area core_area percent
+puts [format "utilization: %.1f um2 of cells, taps and macros over %.1f um2 of core, %.2f%%" $cell_area $core_area $percent]
+
+# OUTLINE FOR THE TARGET
+# The rows that bring a partition to its target, with the taps that those rows take, for the
+# die height in its settings.
+if {$utilization_target > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+    set rows [expr {round(double([[$block getCoreArea] dy]) / $dbu / $row_height)}]
+    set taps 0.0
+    foreach tap [instances_of $tap_cell] {
+        set master [$tap getMaster]
+        set taps [expr {$taps + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set row_area [expr {$core_area / $rows}]
+    set needed [expr {int(ceil(($cell_area - $taps) / ($row_area * $utilization_target / 100.0 - $taps / $rows)))}]
+    puts [format "target: %d%% takes %d rows, a die height of %.2f um (%.1f um2 of cells and macros, %.1f um2 of taps now)" \
+        $utilization_target $needed [expr {$needed * $row_height + 2 * $core_margin}] [expr {$cell_area - $taps}] $taps]
+}
+
+save_stage 2_scan_swap

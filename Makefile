@@ -1,0 +1,154 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth place flow signoff vectors ci clean FORCE
+
+LEVELS     := isq_bank isq_steer isq_top
+PARTITIONS := isq_bank isq_steer
+
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of its inputs and settings and is rewritten only when they change,
+# so a stage is redone on a change of content, never on a file date alone.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# SYNTHESIS
+# The top is synthesized with the partitions as black boxes, their ports taken from the RTL.
+BLACKBOXES_isq_top := $(PARTITIONS)
+
+define synth_rules
+build/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$@,$$(call design_files,$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),build/$(1),$$(call design_files,$(1)),$$(BLACKBOXES_$(1)))
+	@cat build/$(1)/synth/counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+synth: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# PLACE AND ROUTE
+# Stage N_NAME runs flow/N_NAME.tcl on the stage before it and writes build/LEVEL/N_NAME.odb
+# and .def (target N_NAME-LEVEL). Global placement ends with the scan stitch, which CI and the
+# equivalence check take (place-LEVEL); flow-LEVEL runs every stage.
+FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt
+PLACED_STAGE := 4_scan_stitch
+
+# The top is laid out from the partitions' abstracts and timing views.
+STAGE_NEEDS_isq_top := $(foreach level,$(PARTITIONS),flow-$(level))
+STAGE_FILES_isq_top  = $(wildcard $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/*views*.lib))
+FLOW_SHARED  = $(filter-out $(foreach stage,$(FLOW_STAGES),flow/$(stage).tcl),$(wildcard flow/*.tcl))
+
+define stage_rules
+build/$(1)/$(2).sha: $(3) $(STAGE_NEEDS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $$(STAGE_FILES_$(1)) flow/$(2).tcl $$(FLOW_SHARED) constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) $(2) $$(PNR_SETTINGS))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha
+	$$(call pnr_stage,$(1),build/$(1),flow/$(2).tcl)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(2).odb
+endef
+
+define flow_rules
+previous := build/$(1)/synth/$(1).v
+$(foreach stage,$(FLOW_STAGES),$$(eval $$(call stage_rules,$(1),$(stage),$$(previous)))$$(eval previous := build/$(1)/$(stage).odb))
+placed_odb_$(1) := build/$(1)/$(PLACED_STAGE).odb
+
+.PHONY: floorplan-$(1) place-$(1) flow-$(1)
+floorplan-$(1): build/$(1)/$(firstword $(FLOW_STAGES)).odb
+place-$(1): build/$(1)/$(PLACED_STAGE).odb
+flow-$(1): build/$(1)/$(lastword $(FLOW_STAGES)).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+place: $(foreach level,$(PARTITIONS),place-$(level))
+flow: $(foreach level,$(LEVELS),flow-$(level))
+
+# EQUIVALENCE
+# The bank's placed netlist, or its synthesized one until the flow places it, against the RTL.
+# EQ_FROM=placed insists on the placed netlist, as CI does.
+EQ_DIR  := build/isq_bank/equiv
+EQ_FROM ?= last
+EQ_ODB   = $(if $(filter placed,$(EQ_FROM)),$(placed_odb_isq_bank),$(wildcard $(placed_odb_isq_bank)))
+
+.PHONY: equiv-isq_bank
+equiv-isq_bank: build/isq_bank/synth/isq_bank.v $(if $(filter placed,$(EQ_FROM)),place-isq_bank)
+	$(call equivalence,isq_bank,$(EQ_DIR),$(call design_files,isq_bank),$(EQ_ODB),build/isq_bank/synth,clk)
+
+# TEST VECTORS
+vectors:
+	python3 model/gen_vectors.py --out tests/cases
+
+# OWN CHECKS
+# Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the
+# placed bank against the floorplan and scan targets. At sign-off every level is held to
+# them, with the SLVT share, a four-state reset simulation and a scan flush.
+.PHONY: check-floorplan check-slvt
+check-floorplan: place-isq_bank
+	python3 flow/check_floorplan.py isq_bank $(placed_odb_isq_bank)
+
+check-slvt: flow
+	python3 flow/check_slvt.py
+
+define check_rules
+.PHONY: check-floorplan-$(1) check-reset-$(1) check-scan-$(1)
+check-floorplan-$(1): place-$(1)
+	python3 flow/check_floorplan.py $(1) $$(placed_odb_$(1))
+
+check-reset-$(1): synth
+	bash tools/reset_x.sh $(1) netlist
+
+check-scan-$(1): place-$(1) $(if $(filter isq_top,$(1)),place)
+	bash tools/scan_flush.sh $(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+OWN_CHECKS := check-slvt $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+
+# SIGN-OFF
+# Every level is rebuilt and judged, one whole run at a time and the partitions first. The
+# partitions are laid out as far as the flow reaches so far.
+BENCH_OUT ?= build/bench
+EARLY_OUT ?= build/early
+
+# The early check reads the bank's placed DEF and the other levels' netlists.
+EARLY_INPUT_isq_bank  = $(basename $(placed_odb_isq_bank)).def
+EARLY_INPUT_isq_steer = build/isq_steer/synth/isq_steer.v
+EARLY_INPUT_isq_top   = build/isq_top/synth/isq_top.v
+EARLY_NEEDS_isq_bank  = place-isq_bank
+
+define signoff_rules
+.PHONY: signoff-$(1) bench-$(1) early-$(1)
+signoff-$(1): flow-$(1) $(if $(filter isq_top,$(1)),$(foreach level,$(PARTITIONS),signoff-$(level)))
+	signoff run signoff/$(1).toml
+
+bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-bench
+
+early-$(1): synth-$(1) $$(EARLY_NEEDS_$(1))
+	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1)) --out $$(EARLY_OUT)/$(1)-early
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.NOTPARALLEL: signoff
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+
+# CI
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) bench early ci)

@@ -1,0 +1,74 @@
+# Port budgets in ps from the mean clock arrival, period 1111, setup uncertainty 30.
+# Wires across the top run at about 2 ps/um with repeaters (570 ps for 255 um of
+# registered grant tag, less 60 ps of clock to output). A crossing between two levels'
+# registers also carries the 100 ps of core-clock skew across the hierarchy.
+#
+#   alloc_*     615 steer bus register to the farthest bank                     615
+#   wake_*      570 wakeup register to the farthest bank + 100 skew             670
+#   ld_*        555 at the top + 280 port buffer and west channel               835
+#               (480 of 526 ps in all: the bank keeps 200 and the 46 ps margin)
+#   cpl_*       445 at the top + 280 port buffer and east channel               725
+#   rst_n       60 reset register + 250 um + 100 skew                           660
+#   gnt_*       20 wire to the wakeup register south + 30 setup + 100 skew      150 out
+#   iss_*       40 um to the issue staging register + 30 setup + 100 skew       200 out
+#   free_count  register output, the bank keeps 200 of 1081                    881 out
+#   scan_*      40% of the period                                               444
+
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Functional mode holds scan_en low. The flow leaves it free, so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# Timing views are written with VIEW_SDC set and without the drivers, since the top counts its
+# own buffers and a driver at the clock port would enter every arc of the view.
+if {![info exists ::env(VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# DISPATCH BUS
+set_input_delay {*}$outside -max 615 [get_ports alloc_*]
+set_input_delay {*}$outside -min 0 [get_ports alloc_*]
+
+# WAKEUP
+set_input_delay {*}$outside -max 670 [get_ports wake_*]
+set_input_delay {*}$outside -min 0 [get_ports wake_*]
+set_input_delay {*}$outside -max 835 [get_ports ld_*]
+set_input_delay {*}$outside -min 0 [get_ports ld_*]
+set_input_delay {*}$outside -max 725 [get_ports cpl_*]
+set_input_delay {*}$outside -min 0 [get_ports cpl_*]
+set_output_delay {*}$outside -max 150 [get_ports gnt_*]
+set_output_delay {*}$outside -min 0 [get_ports gnt_*]
+
+# ISSUE AND CREDITS
+set_output_delay {*}$outside -max 200 [get_ports iss_*]
+set_output_delay {*}$outside -min 0 [get_ports iss_*]
+set_output_delay {*}$outside -max 881 [get_ports free_count*]
+set_output_delay {*}$outside -min 0 [get_ports free_count*]
+
+# RESET
+set_input_delay {*}$outside -max 660 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$outside -max 444 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 444 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

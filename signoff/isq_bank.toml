@@ -1,0 +1,85 @@
+include = "signoff/isq_bank.limits.toml"
+design = "designs/isq_bank.json"
+
+[files]
+synth = "build/isq_bank/synth/isq_bank.v"
+def = "build/isq_bank/8_drt.def"
+gds = "build/isq_bank/isq_bank.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/isq_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isq_bank_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived in the partition's constraints from the plan's wire and logic estimates.
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = "wake_*"
+modes = ["func"]
+input_ns = [0.0, 0.670]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.835]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "gnt_*"
+modes = ["func"]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "free_count"
+modes = ["func"]
+output_ns = [0.0, 0.881]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

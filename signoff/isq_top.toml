@@ -1,0 +1,80 @@
+include = "signoff/isq_top.limits.toml"
+design = "designs/isq_top.json"
+patience = 3
+
+[files]
+synth = "build/isq_top/synth/isq_top.v"
+def = "build/isq_top/8_drt.def"
+gds = "build/isq_top/isq_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/isq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isq_top_shift.sdc"]
+
+# MACROS
+# The platform's model of this SRAM has the wrong ports, so the project's own model stands in.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "isq_bank"
+lef = "build/isq_bank/isq_bank.lef"
+gds = "build/isq_bank/isq_bank.gds"
+lib = { slow = "build/isq_bank/10_views_SS.lib", typical = "build/isq_bank/10_views_TT.lib", fast = "build/isq_bank/10_views_FF.lib" }
+
+[[macro]]
+name = "isq_steer"
+lef = "build/isq_steer/isq_steer.lef"
+gds = "build/isq_steer/isq_steer.gds"
+lib = { slow = "build/isq_steer/10_views_SS.lib", typical = "build/isq_steer/10_views_TT.lib", fast = "build/isq_steer/10_views_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops join the chains, and chain 4 is stitched on cfg_clk, after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins and enter only their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are chain elements, and the resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_cfg.access_req"]
+reason = "the register port's request, a level held on cfg_clk until the core's acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_core.access_ack"]
+reason = "the core's acknowledge, a level held on clk until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n_q"]
+reason = "the core-in-reset status, a level that the cfg_clk side shows in STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport_cfg.access_we", "u_regport_cfg.access_addr", "u_regport_cfg.access_wdata"]
+reason = "loaded only as the request rises and held until it falls; the core reads them only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport_core.access_rdata"]
+reason = "loaded before the acknowledge rises and held until the next request; the cfg_clk side reads it only behind its synchronized acknowledge"

@@ -35,6 +35,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 # Functional mode holds scan_en low. The flow leaves it free, so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is static in functional mode and changes only between shift cycles, so its setup is
+    # timed over the 10 ns shift period (nine core cycles) and its hold stays at the launch edge.
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

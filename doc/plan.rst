@@ -313,48 +313,72 @@ Floorplan
 ---------
 
 The outline is a north-south strip between the load-store unit on the west and the execution
-cluster on the east. The partitions are stacked north to south in data-flow order, ``u_steer`` at
-the north where dispatch enters, then ``u_bank0`` to ``u_bank3``.
+cluster on the east, 95.76 um wide and 481.15 um tall (1:5.0). The partitions are stacked north to
+south in data-flow order, ``u_steer`` at the north where dispatch enters, then ``u_bank0`` to
+``u_bank3``.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 Utilization is cell area (taps and macros included) over the core, measured at the floorplan with
-the scan flops in and before repair. Cell areas below are estimates.
+the scan flops in and before repair. Our first estimate (22,000 cells at about 0.11 um2 a bank,
+18,000 to 24,000 cells for the steer) gave 68 x 73 um partitions and an 86 x 422 um strip. The
+netlists came out larger. At 68 um the bank's netlist below needed 68 x 85.6 um and an earlier
+steer netlist (4,724 um2 after the scan swap) 68 x 139 um, a strip of 86 x 538 um (1:6.3). We
+therefore widen the partitions and let their heights follow from the netlists.
 
-* The bank's 22,000 cells at about 0.11 um2 are 2,420 um2. At 49% the core is 2,420 / 0.49 =
-  4,940 um2, so we take 68 x 73 um (4,964 um2).
-* The steer's 18,000 cells at about 0.10 um2 are 1,800 um2, and eight SRAMs of 6.08 x 16.8 um add
-  8 x 102 = 817 um2, for 2,617 um2. At 53% the core is 4,940 um2, the same 68 x 73 um as a bank.
-* The steer's sixteen scoreboard read ports and eight producer-table read ports may bring it nearer
-  24,000 cells, which is 3,217 um2 and a core of about 6,070 um2 at 53%. The strip keeps room for
-  68 x 93 um, and the steer's outline follows its first synthesis.
+=========  ==============================  ================  ======  ======  ====  =================
+partition  netlist                         cells and macros  taps    target  rows  outline
+                                           after scan swap
+=========  ==============================  ================  ======  ======  ====  =================
+bank       first synthesis at ``ENTRIES``  2,663 um2         28 um2  49%     270   77.76 x 75.06 um
+           = 24, 17,546 cells
+steer      synthesis of 30,289 cells,      4,828 um2, with   42 um2  53%     451   77.76 x 123.93 um
+           before the steer's timing       817 of SRAMs
+           rework
+=========  ==============================  ================  ======  ======  ====  =================
+
+* At their targets the bank needs a core of (2,663 + 28) / 0.49 = 5,491 um2 and the steer
+  (4,828 + 42) / 0.53 = 9,188 um2, so the five partitions need C = 4 x 5,491 + 9,188 = 31,150 um2.
+* With partitions W um wide, each core is W - 2.16 um wide (1.08 um margins). The strip is W + 18
+  um wide and 57 + 5 x 2.16 + C / (W - 2.16) um tall (channels, margins and cores).
+* A ratio of exactly 1:5 gives W = 77.9 um. We take 77.76 um, which is 1,400 sites of core
+  (75.6 um) and lies on the 48 nm track grid.
+* The bank then needs 270 rows (48.8%) and the steer 451 rows (52.9%), as the scan-swap stage
+  reports on these netlists.
+
+The steer's height is a single setting, the row count that the scan-swap stage reports for 53% on
+its current netlist, and it is set again with each new steer netlist. The top's stack and outline
+follow from the partitions' abstracts. Each further 1,000 um2 of steer cells adds about 25 um to
+the strip, or 0.26 to its ratio.
 
 Stack and outline
 ~~~~~~~~~~~~~~~~~
 
-================================  ========  ===============================================
-row, north to south               height    contents
-================================  ========  ===============================================
-north channel                     5 um      dispatch port buffers
-``u_steer``                       73 um     93 um with the larger steer
-channel                           10 um     dispatch-bus repeaters
-``u_bank0``                       73 um
-channel                           10 um     bank 0's wakeup register and credit counter
-``u_bank1``                       73 um
-channel                           10 um     bank 1's wakeup register and credit counter
-``u_bank2``                       73 um
-channel                           10 um     bank 2's wakeup register and credit counter
-``u_bank3``                       73 um
-south channel                     12 um     bank 3's wakeup register and credit counter,
-                                            register port, reset synchronizers, scan buffers,
-                                            ``cfg_clk`` tree
-================================  ========  ===============================================
+================================  =========  ===============================================
+row, north to south               height     contents
+================================  =========  ===============================================
+north channel                     5 um       dispatch port buffers
+``u_steer``                       123.93 um
+channel                           10 um      dispatch-bus repeaters
+``u_bank0``                       75.06 um
+channel                           10 um      bank 0's wakeup register and credit counter
+``u_bank1``                       75.06 um
+channel                           10 um      bank 1's wakeup register and credit counter
+``u_bank2``                       75.06 um
+channel                           10 um      bank 2's wakeup register and credit counter
+``u_bank3``                       75.06 um
+south channel                     12 um      bank 3's wakeup register and credit counter,
+                                             register port, reset synchronizers, scan buffers,
+                                             ``cfg_clk`` tree
+================================  =========  ===============================================
 
-* The west channel (6 um, load tags and cancel, the clock trunk), the 68 um partitions and the
-  east channel (12 um, issue staging beside each bank, completion tag buffers) sum to 86 um.
-* The height is 5 + 73 + 4 x (10 + 73) + 12 = 422 um, or 442 um with the 93 um steer.
-* The aspect ratio is 422 / 86 = 4.9, or 442 / 86 = 5.1, both about the 1:5 asked for.
+* The west channel (6 um, load tags and cancel, the clock trunk), the 77.76 um partitions and the
+  east channel (12 um, issue staging beside each bank, completion tag buffers) sum to 95.76 um.
+* The height is 5 + 123.93 + 4 x (10 + 75.06) + 12 = 481.17 um, which the 48 nm grid makes
+  481.15 um. The partitions are placed on that grid from the north, so the north channel is
+  5.05 um and the south channel 11.76 um.
+* The aspect ratio is 481.15 / 95.76 = 5.0, the 1:5 asked for.
 
 Every top channel is at most 12 um wide. A bank's wakeup register sits in the channel just south
 of it, because the grant tag leaves the bank's south edge late in the cycle.
@@ -368,42 +392,45 @@ the east and west edges. Both have a 48 nm pitch, so the partitions' pins meet t
 ============  ===================================================  =====  ==================
 edge          pins                                                 count  tracks on the edge
 ============  ===================================================  =====  ==================
-top north     dispatch (``disp_*``)                                325    1,791
-top west      load tags and cancel, ``clk``, ``rst_n``, middle     21     8,791
-top east      each bank's issue ports at its height                166    1,520 a bank
+top north     dispatch (``disp_*``)                                325    1,995
+top west      load tags and cancel, ``clk``, ``rst_n``, middle     21     10,024
+top east      each bank's issue ports at its height                166    1,563 a bank
 top east      completion tags, at the middle bank                  18
-top south     register port, scan, ``cfg_clk``, ``cfg_rst_n``      86     1,791
-bank north    dispatch bus, scan in                                532    1,416
-bank south    grants, registered grants, frees, scan out           117    1,416
-bank east     completion tags, issue outputs                       184    1,520
-bank west     load tags, cancel, clock, reset, ``scan_en``         22     1,520
-steer north   dispatch, scan in                                    329    1,416
-steer south   dispatch bus, registered grants, credits, control,   673    1,416
+top south     register port, scan, ``cfg_clk``, ``cfg_rst_n``      86     1,995
+bank north    dispatch bus, scan in                                532    1,620
+bank south    grants, registered grants, frees, scan out           117    1,620
+bank east     completion tags, issue outputs                       184    1,563
+bank west     load tags, cancel, clock, reset, ``scan_en``         22     1,563
+steer north   dispatch, scan in                                    329    1,620
+steer south   dispatch bus, registered grants, credits, control,   673    1,620
               scan out
-steer west    load tags, cancel, clock, reset, ``scan_en``         22     1,520
-steer east    completion tags                                      18     1,520
+steer west    load tags, cancel, clock, reset, ``scan_en``         22     2,581
+steer east    completion tags                                      18     2,581
 ============  ===================================================  =====  ==================
 
 Load tags and cancel enter at the middle of the west edge and fan north and south. Completion tags
 enter at the middle of the east edge, beside ``u_bank1``. Each bank's issue pins are on the top's
-east edge at the bank's height, beside its issue staging.
+east edge at the bank's height, beside its issue staging. The scan pins of every partition sit at
+the same place on its north and south edges (near the east corner), so the chains run straight
+down the stack.
 
 SRAM columns
 ~~~~~~~~~~~~
 
 In the steer the eight SRAMs stand in two columns of four along its west and east edges. A column
-is 4 x 16.8 = 67.2 um tall within the 73 um core and 6.08 um wide, so the two columns take 12.2 um
-of the 68 um width and leave about 56 um for the waiting-buffer logic between them. Each row holds
-one SRAM bank, its low half (``u_low``) in the west column and its high half (``u_high``) in the
-east column. The macro's pins are on its west side, so the west column is mirrored and both columns
-face the logic.
+is 6.08 um wide, so the two columns take 12.2 um of the 75.6 um core width and leave about 63 um
+for the waiting-buffer logic between them. Each row holds one SRAM bank, its low half (``u_low``)
+in the west column and its high half (``u_high``) in the east column. Two rows stand at the north
+end of the columns and two at the south end, 2 um inside the 121.77 um core, which leaves a gap of
+about 50 um at mid-height for the west and east pins. The macro's pins are on its west side, so
+the west column is mirrored and both columns face the logic.
 
 M7 buses
 ~~~~~~~~
 
 Partitions route M2 to M6 and the top routes up to M7. M7 runs north-south, so the top's long
-buses run on M7 over the partitions, with their repeaters in the channels. A bank is 68 um wide,
-which is 1,062 M7 tracks at 64 nm. Over bank 0 the dispatch bus (546 wires), the registered grants
+buses run on M7 over the partitions, with their repeaters in the channels. A bank is 77.76 um wide,
+which is 1,215 M7 tracks at 64 nm. Over bank 0 the dispatch bus (546 wires), the registered grants
 (88) and the load tags (19) take about 650 of them before power straps, so M7 congestion is judged
 at the top's first global route.
 

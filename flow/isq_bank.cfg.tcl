@@ -1,6 +1,6 @@
 # FLOORPLAN
-set die_width 68.0                  ;# the 86 um strip less its 6 um west and 12 um east channels
-set die_height 85.59                ;# 309 rows: 2,663 um2 of cells after the scan swap (first synthesis, 17,546 cells) and 27 um2 of taps at 49%
+set die_width 77.76                 ;# the 95.76 um strip less its 6 um west and 12 um east channels, 1,400 sites of core
+set die_height 75.06                ;# 270 rows: 2,663 um2 of cells after the scan swap (first synthesis, 17,546 cells) and 28 um2 of taps at 49%
 set core_margin 1.08                ;# four rows and twenty sites, on the common grid of sites and M1 tracks
 set utilization_target 49           ;# the specification's starting utilization of the bank
 set routing_layers {M2 M6}          ;# partitions route M2 to M6
@@ -16,17 +16,17 @@ set macro_halo 0.0
 # run on M5, west and east pins on M4. The dispatch bus matches the steer's south edge, and the
 # scan pins line up through the stack.
 set pin_groups {
-    {north M5 die -33.0 19.5 {{slots 0 6 {alloc_valid 1} {alloc_port 1} {alloc_ready 2} {alloc_shadow 4} {alloc_uop 80}}}}
-    {north M5 die 32.0 32.9 {{scan_in 4}}}
-    {south M5 die -20.0 -18.0 {{free_count 3}}}
-    {south M5 die -16.0 -4.0 {{slots 0 2 {gnt_valid 1} {gnt_tag 8} {gnt_shadow 2}}}}
-    {south M5 die -2.0 22.0 {{slots 0 8 {wake_valid 1} {wake_tag 8} {wake_shadow 2}}}}
-    {south M5 die 32.0 32.9 {{scan_out 4}}}
+    {north M5 die -37.7 22.3 {{slots 0 6 {alloc_valid 1} {alloc_port 1} {alloc_ready 2} {alloc_shadow 4} {alloc_uop 80}}}}
+    {north M5 die 36.6 37.6 {{scan_in 4}}}
+    {south M5 die -22.9 -20.6 {{free_count 3}}}
+    {south M5 die -18.3 -4.6 {{slots 0 2 {gnt_valid 1} {gnt_tag 8} {gnt_shadow 2}}}}
+    {south M5 die -2.3 25.2 {{slots 0 8 {wake_valid 1} {wake_tag 8} {wake_shadow 2}}}}
+    {south M5 die 36.6 37.6 {{scan_out 4}}}
     {west M4 die -0.5 0.5 {clk rst_n scan_en}}
     {west M4 die 0.6 3.0 {{slots 0 2 {ld_valid 1} {ld_tag 8}} ld_cancel}}
-    {east M4 die -40.0 -3.0 {{slots 0 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 die -35.0 -3.0 {{slots 0 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
     {east M4 die -2.2 2.2 {{slots 0 2 {cpl_valid 1} {cpl_tag 8}}}}
-    {east M4 die 3.0 40.0 {{slots 1 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 die 3.0 35.0 {{slots 1 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
 }
 
 # TAPS

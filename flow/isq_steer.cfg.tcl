@@ -3,8 +3,8 @@ set macro_lef_files [list $platform_dir/lef/fakeregfile_32x46.lef]
 set macro_lib_files [list $platform_dir/lib/NLDM/fakeregfile_32x46.lib]
 
 # FLOORPLAN
-set die_width 68.0                  ;# the 86 um strip less its 6 um west and 12 um east channels
-set die_height 139.05               ;# 507 rows: 4,724 um2 of cells and SRAMs after the scan swap (synthesis of 29,267 cells) and 44 um2 of taps at 53%
+set die_width 77.76                 ;# the 95.76 um strip less its 6 um west and 12 um east channels, 1,400 sites of core
+set die_height 123.93               ;# 451 rows: 4,828 um2 of cells and SRAMs after the scan swap (synthesis of 30,289 cells) and 42 um2 of taps at 53%
 set core_margin 1.08                ;# four rows and twenty sites, on the common grid of sites and M1 tracks
 set utilization_target 53           ;# the specification's starting utilization of the steer partition
 set routing_layers {M2 M6}          ;# partitions route M2 to M6
@@ -25,12 +25,12 @@ set hold_room_density 40            ;# share of that strip that placement may fi
 # run on M5, west and east pins on M4 in the gap between the SRAM pairs. The dispatch bus is
 # ordered by slot as on the banks' north edges.
 set pin_groups {
-    {north M5 die -33.0 28.0 {{slots 0 4 {disp_valid 1} {disp_uop 80}} disp_ready}}
-    {north M5 die 32.0 32.9 {{scan_in 4}}}
-    {south M5 die -33.0 19.5 {{slots 0 6 {alloc_valid 4 6} {alloc_port 1} {alloc_ready 2} {alloc_shadow 4} {alloc_uop 80}}}}
-    {south M5 die 19.7 28.2 {{slots 0 8 {wake_valid 1} {wake_tag 8} {wake_shadow 2}}}}
-    {south M5 die 28.4 31.8 {{credit 20} {cfg_bank_enable 4} cfg_steer_mode {cfg_wbuf_count 8} {cfg_release_count 2}}}
-    {south M5 die 32.0 32.9 {{scan_out 4}}}
+    {north M5 die -37.7 32.0 {{slots 0 4 {disp_valid 1} {disp_uop 80}} disp_ready}}
+    {north M5 die 36.6 37.6 {{scan_in 4}}}
+    {south M5 die -37.7 22.3 {{slots 0 6 {alloc_valid 4 6} {alloc_port 1} {alloc_ready 2} {alloc_shadow 4} {alloc_uop 80}}}}
+    {south M5 die 22.5 32.2 {{slots 0 8 {wake_valid 1} {wake_tag 8} {wake_shadow 2}}}}
+    {south M5 die 32.5 36.4 {{credit 20} {cfg_bank_enable 4} cfg_steer_mode {cfg_wbuf_count 8} {cfg_release_count 2}}}
+    {south M5 die 36.6 37.6 {{scan_out 4}}}
     {west M4 die -0.5 0.5 {clk rst_n scan_en}}
     {west M4 die 0.6 2.4 {{slots 0 2 {ld_valid 1} {ld_tag 8}} ld_cancel}}
     {east M4 die -1.0 1.0 {{slots 0 2 {cpl_valid 1} {cpl_tag 8}}}}

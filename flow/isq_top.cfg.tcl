@@ -6,7 +6,7 @@ set macro_lib_files [list $partition_dir/isq_steer/isq_steer.lib $partition_dir/
 
 # FLOORPLAN
 # The height follows from the partitions and channels.
-set die_width 86.0                  ;# the strip between the load-store unit and the execution cluster
+set die_width 95.76                 ;# the strip between the load-store unit and the execution cluster: 6 um west channel, 77.76 um partitions, 12 um east channel
 set core_margin 1.08                ;# four rows and twenty sites, on the common grid of sites and M1 tracks
 set utilization_target 0            ;# no target: the outline follows the partitions
 set channel_max 12.0                ;# the specification's widest top channel
@@ -27,21 +27,21 @@ set sram_master ""
 # steer's north pins. Each bank's issue ports sit on the east edge beside it, with the
 # completion tags between them at the middle bank.
 set pin_groups {
-    {north M5 u_steer -33.0 28.0 {{slots 0 4 {disp_valid 1} {disp_uop 80}} disp_ready}}
+    {north M5 u_steer -37.7 32.0 {{slots 0 4 {disp_valid 1} {disp_uop 80}} disp_ready}}
     {west M4 die -0.5 0.5 {clk rst_n}}
     {west M4 die 0.6 3.0 {{slots 0 2 {ld_valid 1} {ld_tag 8}} ld_cancel}}
-    {east M4 u_bank0 -40.0 -3.0 {{slots 0 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank0 3.0 40.0 {{slots 1 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank1 -40.0 -3.0 {{slots 2 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank0 -35.0 -3.0 {{slots 0 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank0 3.0 35.0 {{slots 1 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank1 -35.0 -3.0 {{slots 2 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
     {east M4 u_bank1 -2.2 2.2 {{slots 0 2 {cpl_valid 1} {cpl_tag 8}}}}
-    {east M4 u_bank1 3.0 40.0 {{slots 3 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank2 -40.0 -3.0 {{slots 4 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank2 3.0 40.0 {{slots 5 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank3 -40.0 -3.0 {{slots 6 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {east M4 u_bank3 3.0 40.0 {{slots 7 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
-    {south M5 die -38.0 -36.0 {cfg_clk cfg_rst_n}}
-    {south M5 die -34.0 30.0 {reg_req reg_we {reg_addr 6} {reg_wdata 32} reg_ack {reg_rdata 32}}}
-    {south M5 die 32.0 38.0 {scan_en {scan_in 5} {scan_out 5}}}
+    {east M4 u_bank1 3.0 35.0 {{slots 3 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank2 -35.0 -3.0 {{slots 4 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank2 3.0 35.0 {{slots 5 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank3 -35.0 -3.0 {{slots 6 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {east M4 u_bank3 3.0 35.0 {{slots 7 1 {iss_valid 1} {iss_uop 80} {iss_shadow 2}}}}
+    {south M5 die -42.3 -40.1 {cfg_clk cfg_rst_n}}
+    {south M5 die -37.9 33.4 {reg_req reg_we {reg_addr 6} {reg_wdata 32} reg_ack {reg_rdata 32}}}
+    {south M5 die 35.6 42.3 {scan_en {scan_in 5} {scan_out 5}}}
 }
 
 # TAPS

@@ -1,0 +1,165 @@
+source flow/late_common.tcl
+
+read_corner_libraries
+read_db $build_dir/5_place.odb
+read_late_constraints
+set_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCKS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# flops. Their clock pins leave the net here and join a leaf of the register tree afterwards.
+set sram_clock_pins {}
+if {$sram_master ne ""} {
+    foreach inst [instances_of $sram_master] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked]} continue
+            lappend sram_clock_pins $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+}
+
+# USEFUL SKEW
+# The tree charges each port path with its on-chip variation, which counts from the mean clock
+# arrival, and the registers that capture late inputs are where a partition misses. These are
+# clocked useful_skew later, within 30 ps of the mean, if their own paths to other registers and
+# outputs keep 10 ps after it. The tree builds the latency asked for as skew and then drops it.
+set useful_skew 25
+estimate_parasitics -placement
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+        dict set register_clocks [get_full_name $cell] $pin
+    }
+}
+set late_clocks {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -corner $slow_corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set register [get_full_name [get_cells -of_objects $endpoint]]
+    if {[dict exists $register_clocks $register]} {
+        dict set late_clocks $register [dict get $register_clocks $register]
+    }
+}
+if {[dict size $late_clocks]} {
+    set others [all_outputs]
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        if {![dict exists $late_clocks [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend others $pin
+        }
+    }
+    set launch [lindex [find_timing_paths -from [dict values $late_clocks] -to $others -path_delay max -corner $slow_corner] 0]
+    set launch_slack [expr {$launch eq "" ? $useful_skew + 10 : [get_property $launch slack]}]
+    set useful_skew [expr {max(0, min($useful_skew, floor($launch_slack - 10)))}]
+    puts [format "useful skew: %.0f ps on %d registers that capture late inputs, whose own paths have %.1f ps" \
+        $useful_skew [dict size $late_clocks] $launch_slack]
+    if {$useful_skew > 0} {
+        set_clock_latency $useful_skew [dict values $late_clocks]
+    }
+}
+
+# CLOCK TREE
+# LVT is the first flavour read, so the tree takes LVT buffers. Clock wires are estimated on
+# M5, where the tree is routed.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set max_skew 30                     ;# ps, within the port registers' window of 30 ps about the mean
+set max_clock_slew 60               ;# ps at the register pins, the sign-off limit at TT
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -max_skew $max_skew -max_slew $max_clock_slew -latency_as_skew
+
+# SMALL CLOCKS
+# A clock of a few registers can be left on its port's net with no tree: give it a root buffer.
+foreach port [clock_ports] {
+    set net [[$block findBTerm $port] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell $clock_buffer -buffer_name ${port}_root -net_name ${port}_root
+        puts "clock $port had no tree: root buffer inserted"
+    }
+}
+
+# SRAM CLOCKS
+# Each SRAM clock pin joins the nearest leaf net below its old net, so that it is clocked with
+# the flops around it.
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+foreach {iterm root} $sram_clock_pins {
+    lassign [$iterm getAvgXY] - x y
+    set nearest ""
+    foreach net [$block getNets] {
+        set driver ""
+        set sinks 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            } elseif {[$other isClocked]} {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || !$sinks || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[tree_root $net] ne $root} continue
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of the tree of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $nearest
+    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$nearest getName] [expr {double($best) / $dbu}]]
+}
+
+# CONSTRAINTS
+# Port budgets follow the tree, so the constraints are read again with propagated clocks.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_late_constraints
+report_clocks 6_cts_built
+report_corners 6_cts_built
+
+# TIMING REPAIR
+# Rows keep over a third of the core free after placement, so setup repair may buy a per cent of
+# the period for more area than the usual price. The setting stays in the database.
+set area_per_period 15
+set_opt_config -area_per_period $area_per_period
+repair_setup
+# The SRAM inputs need 50 ps of hold, so each gets a buffer here.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+read_late_constraints
+report_clocks 6_cts
+report_corners 6_cts
+report_cts -out_file $build_dir/6_cts_tree.rpt
+
+save_stage 6_cts

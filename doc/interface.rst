@@ -312,8 +312,12 @@ Bits not listed read 0. A write to a read-only register is acknowledged and chan
 address not listed reads 0 and ignores writes, and is answered by the ``cfg_clk`` side alone.
 Counters and CTRL are reset by the core reset. Steering mode 1 sends every micro-op to the
 available bank with the most free entries. A bank that is disabled takes no new micro-op and still
-issues the ones that it holds. With every bank disabled, dispatch stops at the first group that has
-a micro-op for a bank, and releases stop, until a bank is enabled.
+issues the ones that it holds. A CTRL write whose bank enable field has exactly one bit set leaves
+that field as it was, and its steering mode bit still takes effect. One bank takes at most two
+micro-ops a cycle, so it could never place a group with three or four micro-ops for the banks. A
+mask of 0 or of two or more banks is written as given. With every bank disabled, dispatch stops at
+the first group that has a micro-op for a bank, and releases stop, until a write enables two or
+more banks.
 
 A core-side access crosses to the core by a request/acknowledge handshake through two-flop
 synchronizers. A read captures the register into a hold register, which has no reset and changes
@@ -323,10 +327,16 @@ Access during reset
 ~~~~~~~~~~~~~~~~~~~
 
 While ``cfg_rst_n`` holds the ``cfg_clk`` side in reset, ``reg_ack`` is 0 and no request is
-accepted. While the core is in reset, the STATUS register reads 1 in bit 0, and a core-side access
-waits with ``reg_ack`` at 0 until the core has left reset and the status has passed back to the
-``cfg_clk`` side. The access is then performed and acknowledged, so no write is acknowledged
-without taking effect. Software that must not wait reads STATUS first.
+accepted. STATUS bit 0 is 1 while the top's core logic is in reset (see Resets), delayed by two to
+three ``cfg_clk`` edges through a two-flop synchronizer. A STATUS read returns the level at the
+second ``cfg_clk`` edge before the one at which ``reg_ack`` rises, or the level before it when it
+changed close to that edge. A read in the first cycles of a core reset can therefore still return
+0. The bit is a level and keeps no record, so a core reset that lies between the samples of two
+reads, or entirely inside a ``cfg_clk``-side reset, is never seen. The synchronizer has no reset,
+so STATUS is valid from the first access after a ``cfg_clk``-side reset. While the core is in
+reset, a core-side access waits with ``reg_ack`` at 0 until the core has left reset and the status
+has passed back to the ``cfg_clk`` side. The access is then performed and acknowledged, so no write
+is acknowledged without taking effect. Software that must not wait reads STATUS first.
 
 A core reset during a core-side access lands either before the access reaches the core or after
 it. In the first case the access is performed after the reset, with the register values that the
@@ -365,11 +375,11 @@ cfg_rst_n  4 ``cfg_clk`` cycles    the register port: ``reg_ack`` 0, access ende
 
 ``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while ``cfg_rst_n`` is low. The core reset's
 minimum covers its synchronizer, the two register stages to the partitions, every pipeline stage,
-and three ``cfg_clk`` cycles, so that the STATUS bit always shows it. When the first synchronizer
-stage samples a new level of ``rst_n`` at edge e, the top's core logic sees it after edge e+2 and
-the partitions after edge e+3. After reset, ``disp_ready`` is 1 from edge e+4 on, where e is the
-edge at which the first stage samples ``rst_n`` high. A reset of one domain leaves the other domain
-running as before.
+and three ``cfg_clk`` cycles, so that a STATUS read can see it while the ``cfg_clk`` side is out of
+reset. When the first synchronizer stage samples a new level of ``rst_n`` at edge e, the top's core
+logic sees it after edge e+2 and the partitions after edge e+3. After reset, ``disp_ready`` is 1
+from edge e+4 on, where e is the edge at which the first stage samples ``rst_n`` high. A reset of
+one domain leaves the other domain running as before.
 
 Collisions
 ----------

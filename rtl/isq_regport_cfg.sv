@@ -36,6 +36,8 @@ module isq_regport_cfg (
   logic [31:0] local_rdata;
 
   // SYNCHRONIZERS
+  // The status synchronizer has no reset. cfg_clk runs through a cfg_clk-side reset for long
+  // enough to settle it, so STATUS is valid in the first cycle after that reset ends.
   isq_sync #(.WIDTH(1)) u_status_sync (
     .clk      (cfg_clk),
     .async_in (core_rst_n),

@@ -32,12 +32,17 @@ module isq_regport_core (
 
   logic        request;
   logic        perform;
+  logic        ctrl_write;
+  logic        single_bank;
   logic [4:0]  ctrl_q;
   logic [31:0] issued_q;
   logic [31:0] stalls_q;
   logic [31:0] releases_q;
-  logic        stall_q;
+  logic        stall_north_q;      // beside the dispatch pins
+  logic        stall_mid_q;        // mid-strip
+  logic        stall_south_q;      // beside the counters
   logic [3:0]  issued_now;
+  logic [3:0]  issued_mid_q;       // mid-strip
   logic [31:0] read_value;
 
   // REQUEST SYNCHRONIZER
@@ -62,11 +67,23 @@ module isq_regport_core (
   end
 
   // CTRL
+  // A mask with exactly one bank is refused and the old mask kept. One bank takes at most two
+  // micro-ops a cycle, so a group of three or four for the banks would never be placed.
+  assign ctrl_write = perform & access_we & access_addr == ADDR_CTRL;
+
+  assign single_bank = access_wdata[3:0] == 4'b0001
+                     | access_wdata[3:0] == 4'b0010
+                     | access_wdata[3:0] == 4'b0100
+                     | access_wdata[3:0] == 4'b1000;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_q <= CTRL_RESET;
-    end else if (perform && access_we && access_addr == ADDR_CTRL) begin
-      ctrl_q <= access_wdata;
+    end else if (ctrl_write) begin
+      ctrl_q[4] <= access_wdata[4];
+      if (!single_bank) begin
+        ctrl_q[3:0] <= access_wdata[3:0];
+      end
     end
   end
 
@@ -81,16 +98,32 @@ module isq_regport_core (
     end
   end
 
+  // The stall bit comes from the north edge and the issue valids from the whole east channel, so
+  // both are registered on their way south: the stall bit beside the dispatch pins and again at
+  // mid-strip, the issue count at mid-strip. These stages reset with the counters, so nothing
+  // seen before a reset is counted after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stall_q    <= 1'b0;
+      stall_north_q <= 1'b0;
+      stall_mid_q   <= 1'b0;
+      stall_south_q <= 1'b0;
+      issued_mid_q  <= '0;
+    end else begin
+      stall_north_q <= (|disp_valid) & ~disp_ready;
+      stall_mid_q   <= stall_north_q;
+      stall_south_q <= stall_mid_q;
+      issued_mid_q  <= issued_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       issued_q   <= '0;
       stalls_q   <= '0;
       releases_q <= '0;
     end else begin
-      stall_q    <= (|disp_valid) & ~disp_ready;
-      issued_q   <= issued_q + 32'(issued_now);
-      stalls_q   <= stalls_q + 32'(stall_q);
+      issued_q   <= issued_q + 32'(issued_mid_q);
+      stalls_q   <= stalls_q + 32'(stall_south_q);
       releases_q <= releases_q + 32'(release_count);
     end
   end

@@ -187,7 +187,8 @@ micro-ops, counting those written by older slots of the same group, and 0 otherw
 micro-op always has a reserve of 0. This keeps the last entry of each bank for the waiting buffer,
 whose head could otherwise never leave.
 
-* A new micro-op with two unready sources goes to the waiting buffer, if it has room for it.
+* A new micro-op with two unready sources goes to the waiting buffer when it has room for it, and
+  otherwise is steered like every other candidate below.
 * A new micro-op with one unready source, in steering mode 0, goes to the bank of that source's
   producer when that bank is available.
 * Every other candidate goes to the available bank with the most free entries, the lowest-numbered

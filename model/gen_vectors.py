@@ -948,9 +948,8 @@ def case_wbuf(entries):
     h.group(*ready_group[6:10])
     h.run(60)
     check(h.model.tail - h.model.head == 128, "wbuf: buffer not full")
-    check(h.model.stage2 is not None and h.model.stage2[0].uop == extra[0], "wbuf: group placed into a full buffer")
-    check(h.info(ready_group[6]).accept is None and h.disp_ready_log[-1] == 0,
-          "wbuf: dispatch not stalled by a full buffer")
+    check(all(e[3] not in extra for e in wbuf_trace(h, "wbuf_write")), "wbuf: written into a full buffer")
+    check(h.info(ready_group[6]).accept is not None, "wbuf: dispatch stalled by a full buffer")
     h.release_held(loads[2])
     h.release_held(loads[3], h.cycle + 1)
     h.run(30)

@@ -294,8 +294,6 @@ class IsqModel:
                         wbuf_writes.append(cand)
                         g_events.append(("to_wbuf", k, cand.uop))
                         continue
-                    ok = False
-                    break
                 bank = None
                 if len(unready) == 1 and self.mode() == 0:
                     producer = g_overlay.get(unready[0], self.table[unready[0]])

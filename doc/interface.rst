@@ -378,7 +378,8 @@ cfg_rst_n  4 ``cfg_clk`` cycles    the register port: ``reg_ack`` 0, access ende
 minimum covers its synchronizer, the two register stages to the partitions, every pipeline stage,
 and three ``cfg_clk`` cycles, so that a STATUS read can see it while the ``cfg_clk`` side is out of
 reset. When the first synchronizer stage samples a new level of ``rst_n`` at edge e, the top's core
-logic sees it after edge e+2 and the partitions after edge e+3. After reset, ``disp_ready`` is 1
+logic sees it after edge e+2 and the partitions after edge e+3. ``disp_ready`` is 0 from edge e+3 on, so no group is transferred
+in a cycle in which the steer partition is in reset. After reset, ``disp_ready`` is 1
 from edge e+4 on, where e is the edge at which the first stage samples ``rst_n`` high. A reset of
 one domain leaves the other domain running as before.
 
@@ -493,4 +494,5 @@ cfg_release_count[1:0] out    micro-ops released in the previous cycle (register
 =====================  =====  ====================================================================
 
 Every partition output is driven from a register, except the bank's ``gnt_*`` (the grant of the
-cycle) and ``iss_uop`` (read from the entries in the cycle after the grant).
+cycle) and ``iss_uop`` (read from the entries in the cycle after the grant), and the steer's
+``disp_ready``, which is its register gated by the partition's registered reset.

@@ -172,7 +172,7 @@ class IsqModel:
 
     def outputs(self):
         return {
-            "disp_ready": self.disp_ready,
+            "disp_ready": 0 if self.rst_part else self.disp_ready,
             "iss_valid": list(self.stage_valid),
             "iss_uop": list(self.stage_uop),
             "iss_shadow": 0,
@@ -442,7 +442,7 @@ class IsqModel:
                     scoreboard[dst_tag(cand.uop)] = False
 
         # dispatch queue
-        if self.disp_ready and inp["disp_valid"]:
+        if self.disp_ready and not self.rst_part and inp["disp_valid"]:
             group = [inp["disp_uop"][k] if (inp["disp_valid"] >> k) & 1 else None for k in range(DISP_W)]
             self.queue.append(group)
             self.log("accept", group)

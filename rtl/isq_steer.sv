@@ -83,7 +83,7 @@ module isq_steer
     return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
-  assign transfer = disp_ready_q & (|disp_valid);
+  assign transfer = disp_ready & (|disp_valid);
   assign first_index = next_buffer(oldest_q, {1'b0, staged_q});
   assign write_index = next_buffer(oldest_q, held_q);
   assign first_valid = held_q > {1'b0, staged_q};
@@ -130,7 +130,8 @@ module isq_steer
     end
   end
 
-  assign disp_ready = disp_ready_q;
+  // Ready drops in the first cycle of a reset, since the queue is cleared at its end.
+  assign disp_ready = disp_ready_q & ~rst;
 
   // STAGE 1
   logic [DISP_W-1:0][UOP_W-1:0]        s1_uop;

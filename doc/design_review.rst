@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. They worked concrete cases through it step by step (area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, the design's own hazards), recomputed its budgets and reported only faults that they could
-show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review. The later
-changes to the plan were reviewed the same way, and rows S1 to S5 come from that second review.
+show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review, and rows
+S1 to S5 from a second review of the plan made by reading it against the requirements.
 
 The reviewers also worked through the following and found them sound: wakeup coverage of a
 micro-op in flight and in the waiting buffer, the scoreboard's clear against the next group's read,

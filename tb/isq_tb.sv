@@ -50,6 +50,9 @@ module isq_tb;
   localparam real CFG_PHASE_NS      = 3.173;
   localparam real WATCHDOG_NS       = 2_000_000.0;
 
+  // A core reset level change this close to a cfg_clk edge may be sampled on either side of it.
+  localparam real STATUS_EDGE_NS = 0.1;
+
   // An acknowledge may still rise this long after rst_n falls for an access that the core
   // finished before its reset took effect: three clk edges of reset synchronizer, then two
   // cfg_clk synchronizer stages, the reg_ack register and one cfg_clk cycle of sampling.
@@ -97,12 +100,18 @@ module isq_tb;
   int       read_outcomes [2];   // reads of the old value, of the reset value
   int       sweep_before;        // accesses acknowledged before rst_n fell
   int       accesses;
+  bit       parked;              // groups transferred now wait behind disabled banks
+  realtime  cfg_edges [$];       // recent cfg_clk posedges
+  realtime  status_times [$];    // changes of the top's core reset level
+  bit       status_levels [$];
+  int       status_reads [2];    // STATUS reads with one legal value, with either value
 
   typedef struct {
     logic [79:0] uop;
     longint      due;
     bit          exact;
     bit          optional;
+    bit          stuck;          // must not issue until released
   } expect_t;
   expect_t pending [int];
 
@@ -111,6 +120,38 @@ module isq_tb;
     errors++;
     if (errors <= 100)
       $display("ERROR %t: %s", $realtime, message);
+  endfunction
+
+  // CORE RESET LEVEL SEEN BY STATUS
+  function automatic void status_log(input bit level);
+    status_times.push_back($realtime);
+    status_levels.push_back(level);
+  endfunction
+
+  function automatic bit status_level_at(input realtime t);
+    bit level;
+    level = 1;
+    foreach (status_times[i])
+      if (status_times[i] <= t)
+        level = status_levels[i];
+    return level;
+  endfunction
+
+  // A STATUS read acknowledged at cfg_clk edge A returns the level at edge A-2, or the level at
+  // A-3 when it changed close to A-2, so a change between A-3 and A-2 allows either value.
+  function automatic void check_status(input logic [31:0] data);
+    realtime edge_2;
+    realtime edge_3;
+    bit      older;
+    bit      newer;
+    edge_2 = cfg_edges[cfg_edges.size() - 3];
+    edge_3 = cfg_edges[cfg_edges.size() - 4];
+    older = status_level_at(edge_3 - STATUS_EDGE_NS);
+    newer = status_level_at(edge_2 + STATUS_EDGE_NS);
+    status_reads[older != newer]++;
+    if (data !== {31'h0, older} && data !== {31'h0, newer})
+      fail($sformatf("STATUS read %h, acknowledged at %t, expected %0d (core reset level %0d at %t, %0d at %t)",
+                     data, reg_t_ack, newer, older, edge_3, newer, edge_2));
   endfunction
 
   // CLK MONITOR
@@ -135,6 +176,12 @@ module isq_tb;
 
     if (rst_n && core_high == 6 && core_last_low >= CORE_RESET_CYCLES)
       core_ready = 1;
+
+    // The top's core logic enters and leaves reset after edge e+2.
+    if (!rst_n && core_low == 3 && !status_levels[$])
+      status_log(1);
+    if (rst_n && core_high == 3 && core_last_low >= 3 && status_levels[$])
+      status_log(0);
 
     if (iss_shadow !== 16'h0 && core_ready)
       fail($sformatf("iss_shadow is %h, must always be 0", iss_shadow));
@@ -178,7 +225,7 @@ module isq_tb;
         id = uop[61:30];
         if (uop[79:62] != MAGIC || pending.exists(id))
           fail($sformatf("bench dispatched a bad micro-op %h", uop));
-        pending[id] = '{uop: uop, due: clk_count + 6, exact: exact_latency, optional: !rst_n};
+        pending[id] = '{uop: uop, due: clk_count + 6, exact: exact_latency, optional: !rst_n, stuck: parked};
       end
       group_taken = 1;
     end
@@ -199,7 +246,9 @@ module isq_tb;
       end else begin
         if (uop !== pending[id].uop)
           fail($sformatf("port %0d issued %h for dispatched %h", p, uop, pending[id].uop));
-        if (pending[id].optional && !(!rst_n && core_low <= 4))
+        if (pending[id].stuck)
+          fail($sformatf("micro-op %0d issued while every bank was disabled", id));
+        else if (pending[id].optional && !(!rst_n && core_low <= 4))
           fail($sformatf("micro-op %0d in flight at a core reset issued after the reset took effect", id));
         else if (!pending[id].optional && pending[id].exact && clk_count != pending[id].due)
           fail($sformatf("micro-op %0d issued %0d cycles after transfer, expected 6", id,
@@ -216,6 +265,8 @@ module isq_tb;
       if (pending[i].optional) begin
         if (rst_n && core_high == 1)
           done_ids.push_back(i);
+      end else if (pending[i].stuck) begin
+        continue;
       end else if (clk_count > pending[i].due + (pending[i].exact ? 0 : 1)) begin
         fail($sformatf("micro-op %0d (%h) not issued in time", i, pending[i].uop));
         done_ids.push_back(i);
@@ -255,6 +306,23 @@ module isq_tb;
     disp_valid = 4'b0;
   endtask
 
+  // Present a group for up to the given cycles. A group not taken stays on the pins.
+  task automatic offer_group(input logic [3:0] valid, input int cycles, output bit taken);
+    int n;
+    for (int k = 0; k < 4; k++)
+      disp_uop[80*k +: 80] = valid[k] ? make_uop(1) : 80'h0;
+    disp_valid = valid;
+    group_taken = 0;
+    n = 0;
+    while (!group_taken && n < cycles) begin
+      @(negedge clk);
+      n++;
+    end
+    taken = group_taken;
+    if (taken)
+      disp_valid = 4'b0;
+  endtask
+
   task automatic wait_drained(input int timeout);
     int n;
     n = 0;
@@ -269,6 +337,9 @@ module isq_tb;
   // REGISTER PORT MONITOR
   always @(posedge cfg_clk) begin
     cfg_count++;
+    cfg_edges.push_back($realtime);
+    if (cfg_edges.size() > 8)
+      void'(cfg_edges.pop_front());
 
     if (!cfg_rst_n) begin
       cfg_low++;
@@ -360,6 +431,8 @@ module isq_tb;
       reg_issued_ack = pin_issued;
       if (we && rdata !== 32'h0)
         fail($sformatf("reg_rdata %h during the acknowledge of a write to 0x%02h, expected 0", rdata, addr));
+      if (!we && addr == STATUS)
+        check_status(rdata);
 
       // Hold reg_req a little after the acknowledge, so that the port must keep reg_ack and
       // reg_rdata until it sees reg_req fall.
@@ -494,6 +567,10 @@ module isq_tb;
     join
     if (vector_errors != 0)
       fail($sformatf("regport_traffic: %0d mismatches", vector_errors));
+
+    // The replay is over, so CTRL writes no longer disturb its expected outputs.
+    ctrl_masks(0);
+    $display("regport: CTRL single-bank masks done");
   endtask
 
   task automatic register_traffic(ref bit running);
@@ -599,6 +676,214 @@ module isq_tb;
     $display("regport: %0d rounds of register traffic", iteration);
   endtask
 
+  // CTRL BANK MASKS
+  // A single-bank mask keeps the enable field and still writes the steering mode.
+  task automatic ctrl_masks(input bit probe);
+    register_write(CTRL, 32'h0F);
+    check_read(CTRL, 32'h0F, "CTRL before the mask writes");
+    register_write(CTRL, 32'h01);
+    check_read(CTRL, 32'h0F, "CTRL after a single-bank write of 01 over 0F");
+    register_write(CTRL, 32'h14);
+    check_read(CTRL, 32'h1F, "CTRL after a single-bank write of 14 over 0F");
+    register_write(CTRL, 32'h08);
+    check_read(CTRL, 32'h0F, "CTRL after a single-bank write of 08 over 1F");
+    register_write(CTRL, 32'h00);
+    check_read(CTRL, 32'h00, "CTRL after a write of 00");
+    register_write(CTRL, 32'h12);
+    check_read(CTRL, 32'h10, "CTRL after a single-bank write of 12 over 00");
+    register_write(CTRL, 32'h02);
+    check_read(CTRL, 32'h00, "CTRL after a single-bank write of 02 over 10");
+    if (probe)
+      disabled_banks_probe();
+    register_write(CTRL, 32'h03);
+    check_read(CTRL, 32'h03, "CTRL after a two-bank write of 03");
+    register_write(CTRL, 32'h1C);
+    check_read(CTRL, 32'h1C, "CTRL after a three-bank write of 1C");
+    register_write(CTRL, 32'h04);
+    check_read(CTRL, 32'h0C, "CTRL after a single-bank write of 04 over 1C");
+    register_write(CTRL, 32'h0F);
+    check_read(CTRL, 32'h0F, "CTRL after a write of 0F");
+  endtask
+
+  // With every bank disabled a group is held for 100 cycles, then issues once two banks are enabled.
+  task automatic disabled_banks_probe();
+    longint issued;
+    longint started;
+    bit     taken;
+
+    @(negedge clk);
+    issued = pin_issued;
+    started = clk_count;
+    parked = 1;
+    exact_latency = 0;
+    offer_group(4'hF, 100, taken);
+    while (clk_count < started + 100)
+      @(negedge clk);
+    if (pin_issued != issued)
+      fail($sformatf("%0d micro-ops issued in 100 cycles with every bank disabled", pin_issued - issued));
+
+    foreach (pending[i])
+      if (pending[i].stuck) begin
+        pending[i].stuck = 0;
+        pending[i].due = clk_count + 200;
+      end
+    parked = 0;
+    register_write(CTRL, 32'h0F);
+    foreach (pending[i])
+      if (pending[i].due > clk_count + 6)
+        pending[i].due = clk_count + 6;
+    if (!taken) begin
+      while (!group_taken && clk_count < started + 400)
+        @(negedge clk);
+      if (!group_taken)
+        fail("group held with every bank disabled not taken after a write of 0F");
+      disp_valid = 4'b0;
+    end
+    wait_drained(20);
+    if (pin_issued != issued + 4)
+      fail($sformatf("%0d micro-ops issued after the banks were enabled, expected 4", pin_issued - issued));
+    exact_latency = 1;
+    $display("resets: group %s with every bank disabled, issued after a write of 0F",
+             taken ? "taken and held in steering" : "refused");
+  endtask
+
+  // STATUS
+  task automatic status_checks();
+    logic [31:0] data;
+    bit          done;
+
+    // First access after a cfg reset, core running
+    @(posedge cfg_clk);
+    #(CFG_HALF_NS / 2);
+    cfg_rst_n = 0;
+    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    register_access(0, STATUS, 0, data, done, 200, 1);
+    if (!done || data !== 32'h0)
+      fail($sformatf("STATUS in the first cfg_clk cycle after a cfg reset gave %h (done %0d), core running", data, done));
+
+    // First access after a cfg reset, core held in reset, then reads over a long core reset
+    @(negedge clk);
+    rst_n = 0;
+    @(posedge cfg_clk);
+    #(CFG_HALF_NS / 2);
+    cfg_rst_n = 0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    register_access(0, STATUS, 0, data, done, 200, 1);
+    if (!done || data !== 32'h1)
+      fail($sformatf("STATUS in the first cfg_clk cycle after a cfg reset gave %h (done %0d), core in reset", data, done));
+    repeat (4)
+      check_read(STATUS, 32'h1, "STATUS during a long core reset");
+    @(negedge clk);
+    rst_n = 1;
+    present_group(4'($urandom_range(1, 15)), 60, 1);
+    wait_drained(20);
+    idle_checks("long core reset");
+
+    // Core reset entirely inside a cfg reset is never seen
+    @(posedge cfg_clk);
+    #(CFG_HALF_NS / 2);
+    cfg_rst_n = 0;
+    repeat (2) @(posedge cfg_clk);
+    core_reset_pulse(CORE_RESET_CYCLES, 1);
+    repeat (4) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    register_access(0, STATUS, 0, data, done, 200, 1);
+    if (!done || data !== 32'h0)
+      fail($sformatf("STATUS after a core reset inside a cfg reset gave %h (done %0d), expected 0", data, done));
+    idle_checks("core reset inside a cfg reset");
+  endtask
+
+  // Back-to-back STATUS reads over core resets at swept clk and cfg_clk phases. check_status
+  // holds each read to the core reset level outside the synchronizer window.
+  task automatic status_sweep();
+    logic [31:0] data;
+    bit          stop;
+    int          earlier [2];
+
+    earlier = status_reads;
+    for (int k = 0; k < 24; k++) begin
+      stop = 0;
+      cfg_slip_ns = $urandom_range(0, 1110) / 1000.0;
+      fork
+        while (!stop)
+          register_read(STATUS, data);
+        begin
+          repeat (k % 9 + 20) @(negedge clk);
+          rst_n = 0;
+          repeat (CORE_RESET_CYCLES + 3 * (k % 4)) @(negedge clk);
+          rst_n = 1;
+          repeat (60) @(negedge clk);
+          stop = 1;
+        end
+      join
+    end
+    $display("resets: STATUS sweep over 24 core resets: %0d reads with one legal value, %0d inside the synchronizer window",
+             status_reads[0] - earlier[0], status_reads[1] - earlier[1]);
+  endtask
+
+  // STALLS ACROSS A CORE RESET
+  // With every bank disabled, three groups fill steering and the dispatch queue and the fourth
+  // stalls up to the reset. It is dropped some cycles into the reset, or held across its end.
+  task automatic stalls_across_reset();
+    logic [31:0] data;
+    int          drops [6] = '{0, 1, 2, 3, 6, -1};
+    int          taken_groups;
+    bit          taken;
+
+    foreach (drops[j]) begin
+      register_write(CTRL, 32'h00);
+      parked = 1;
+      taken_groups = 0;
+      taken = 1;
+      while (taken && taken_groups < 6) begin
+        offer_group(4'($urandom_range(1, 15)), 20, taken);
+        taken_groups += taken;
+      end
+      if (taken_groups != 3)
+        fail($sformatf("%0d groups taken with every bank disabled, expected 3", taken_groups));
+      if (taken)
+        continue;
+
+      register_read(STALLS, data);
+      if (data == 0)
+        fail("STALLS 0 while a group stalls on the pins");
+
+      repeat ($urandom_range(0, 9)) @(negedge clk);
+      rst_n = 0;
+      for (int n = 0; n < CORE_RESET_CYCLES; n++) begin
+        if (n == drops[j])
+          disp_valid = 4'b0;
+        @(negedge clk);
+      end
+      parked = 0;
+      rst_n = 1;
+
+      if (drops[j] < 0) begin
+        while (!group_taken && core_high < 10)
+          @(negedge clk);
+        if (!group_taken)
+          fail("group held across the end of a core reset not taken");
+        disp_valid = 4'b0;
+        wait_drained(20);
+        register_read(STALLS, data);
+        if (data !== 32'd2)
+          fail($sformatf("STALLS %0d after a stall held across a core reset, expected 2", data));
+      end else begin
+        repeat (10) @(negedge clk);
+        register_read(STALLS, data);
+        if (data !== 32'd0)
+          fail($sformatf("STALLS %0d after a stall up to a core reset, group dropped %0d cycles into it, expected 0",
+                         data, drops[j]));
+      end
+    end
+  endtask
+
   // RESET TESTS
   task automatic resets_test();
     logic [31:0] data;
@@ -686,6 +971,16 @@ module isq_tb;
 
     long_core_reset();
     $display("resets: accesses held over a long core reset done");
+
+    ctrl_masks(1);
+    $display("resets: CTRL single-bank masks done");
+
+    status_checks();
+    status_sweep();
+    $display("resets: STATUS around cfg and core resets done");
+
+    stalls_across_reset();
+    $display("resets: STALLS across a core reset done");
 
     // Length of one undisturbed core-side transfer
     start = $realtime;
@@ -955,6 +1250,9 @@ module isq_tb;
     read_outcomes = '{0, 0};
     accesses = 0;
     cfg_slip_ns = 0.0;
+    parked = 0;
+    status_log(1);
+    status_reads = '{0, 0};
 
     clk = 0;
     cfg_clk = 0;

@@ -34,10 +34,14 @@ synthesize = @echo synthesis of $(1); mkdir -p $(2)/synth && \
 	sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(2)/synth/synth.log >> $(2)/synth/counts.txt
 
 # PLACE AND ROUTE
-PNR_SETTINGS = $(shell $(PNR) -version)
+# The router's crosstalk cures are off, as no sign-off limit asks for them. Over the top's
+# partitions they buffered about 6,900 wires into the channels after global route, and left
+# 4,651 gcell edges short of tracks. The setting is kept in each database.
+PNR_DESIGN_TCL := set_signoff_parts -noise_cures 0
+PNR_SETTINGS    = $(shell $(PNR) -version) $(PNR_DESIGN_TCL)
 
 # $(call pnr_stage,design,build dir,stage script)
-pnr_stage = @echo $(notdir $(basename $(3))) of $(1); DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -exit $(3) > $(2)/$(notdir $(basename $(3))).log 2>&1 || { tail -30 $(2)/$(notdir $(basename $(3))).log; false; }
+pnr_stage = @echo $(notdir $(basename $(3))) of $(1); DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3) > $(2)/$(notdir $(basename $(3))).log 2>&1 || { tail -30 $(2)/$(notdir $(basename $(3))).log; false; }
 
 # EQUIVALENCE
 EQ_TEMPLATE := tools/eqcheck_job.yaml

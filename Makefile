@@ -42,18 +42,24 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # PLACE AND ROUTE
 # Stage N_NAME runs flow/N_NAME.tcl on the stage before it and writes build/LEVEL/N_NAME.odb
 # and .def (target N_NAME-LEVEL). Global placement ends with the scan stitch, which CI and the
-# equivalence check take (place-LEVEL); flow-LEVEL runs every stage.
-FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt
+# equivalence check take (place-LEVEL). The finish writes the GDS, and flow-LEVEL runs every
+# stage, with the partitions' abstracts and timing views last.
+FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt 9_finish
 PLACED_STAGE := 4_scan_stitch
+FINAL_STAGE  := $(lastword $(FLOW_STAGES))
+CORNERS      := SS TT FF
+FLOW_SHARED   = $(filter-out $(foreach stage,$(FLOW_STAGES) 10_views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 
-# The top is laid out from the partitions' abstracts and timing views.
-STAGE_NEEDS_isq_top := $(foreach level,$(PARTITIONS),flow-$(level))
-STAGE_FILES_isq_top  = $(wildcard $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/*views*.lib))
-FLOW_SHARED  = $(filter-out $(foreach stage,$(FLOW_STAGES),flow/$(stage).tcl),$(wildcard flow/*.tcl))
+# A partition's views, read by the top from its floorplan on.
+view_files = build/$(1)/10_views_$(1).lef $(foreach corner,$(CORNERS),build/$(1)/10_views_$(corner).lib)
+
+# The top is laid out from the partitions' final views, and its GDS takes theirs.
+STAGE_NEEDS_isq_top := $(foreach level,$(PARTITIONS),views-$(level))
+STAGE_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call view_files,$(level)) build/$(level)/$(FINAL_STAGE).gds)
 
 define stage_rules
 build/$(1)/$(2).sha: $(3) $(STAGE_NEEDS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $$(STAGE_FILES_$(1)) flow/$(2).tcl $$(FLOW_SHARED) constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) $(2) $$(PNR_SETTINGS))
+	$$(call stamp,$$@,$(3) $(STAGE_FILES_$(1)) flow/$(2).tcl $$(FLOW_SHARED) constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) $(2) $$(PNR_SETTINGS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha
 	$$(call pnr_stage,$(1),build/$(1),flow/$(2).tcl)
@@ -67,12 +73,31 @@ previous := build/$(1)/synth/$(1).v
 $(foreach stage,$(FLOW_STAGES),$$(eval $$(call stage_rules,$(1),$(stage),$$(previous)))$$(eval previous := build/$(1)/$(stage).odb))
 placed_odb_$(1) := build/$(1)/$(PLACED_STAGE).odb
 
-.PHONY: floorplan-$(1) place-$(1) flow-$(1)
+.PHONY: floorplan-$(1) place-$(1) flow-$(1) picture-$(1)
 floorplan-$(1): build/$(1)/$(firstword $(FLOW_STAGES)).odb
 place-$(1): build/$(1)/$(PLACED_STAGE).odb
-flow-$(1): build/$(1)/$(lastword $(FLOW_STAGES)).odb
+flow-$(1): build/$(1)/$(FINAL_STAGE).odb
+
+picture-$(1): build/$(1)/$(FINAL_STAGE).odb
+	DESIGN=$(1) BUILD_DIR=build/$(1) STAGE=$(FINAL_STAGE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# PARTITION VIEWS
+# The abstract and one timing view a corner, from the finished database.
+define view_rules
+build/$(1)/10_views.sha: build/$(1)/$(FINAL_STAGE).odb FORCE
+	$$(call stamp,$$@,build/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) constraints/$(1).sdc,$(1) 10_views $(CORNERS) $$(PNR_SETTINGS))
+
+$(call view_files,$(1)) &: build/$(1)/10_views.sha
+	$$(call pnr_stage,$(1),build/$(1),flow/10_views.tcl)
+
+.PHONY: views-$(1)
+views-$(1): $(call view_files,$(1))
+flow-$(1): views-$(1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 place: $(foreach level,$(PARTITIONS),place-$(level))
 flow: $(foreach level,$(LEVELS),flow-$(level))
@@ -119,10 +144,11 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 OWN_CHECKS := check-slvt $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
-# Every level is rebuilt and judged, one whole run at a time and the partitions first. The
-# partitions are laid out as far as the flow reaches so far.
-BENCH_OUT ?= build/bench
-EARLY_OUT ?= build/early
+# Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
+# reads their verdicts from their runs. The lock keeps to one whole run at a time under -j.
+BENCH_OUT   ?= build/bench
+EARLY_OUT   ?= build/early
+SIGNOFF_OUT ?= build/signoff-runs
 
 # The early check reads the bank's placed DEF and the other levels' netlists.
 EARLY_INPUT_isq_bank  = $(basename $(placed_odb_isq_bank)).def
@@ -133,7 +159,8 @@ EARLY_NEEDS_isq_bank  = place-isq_bank
 define signoff_rules
 .PHONY: signoff-$(1) bench-$(1) early-$(1)
 signoff-$(1): flow-$(1) $(if $(filter isq_top,$(1)),$(foreach level,$(PARTITIONS),signoff-$(level)))
-	signoff run signoff/$(1).toml
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)
 
 bench-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-bench
@@ -151,4 +178,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) bench early ci)
+	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs)

@@ -16,11 +16,13 @@ if {!$write_block_views} {
     close $channel
 
     # ABSTRACT
+    # A LEF file's name becomes its library's, and the top reads every partition's, so each
+    # abstract carries its level's name.
     foreach lef [concat $lef_files $macro_lef_files] {
         read_lef $lef
     }
     read_db $build_dir/9_finish.odb
-    write_abstract_lef -bloat_occupied_layers $build_dir/10_views.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/10_views_$design.lef
 
     # CORNERS
     foreach corner $corners {

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_libraries
 read_verilog $build_dir/synth/$design.v
 link_design $design
+router_settings
 read_constraints
 
 set block [ord::get_db_block]

@@ -6,6 +6,20 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 if {$buffer_ports} {
     buffer_ports -inputs -outputs
+
+    # Repair would rebuffer a port's net and leave the port on logic, so the nets between the
+    # ports and their buffers stay as they are. Clock nets are left to the tree.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        $net setDoNotTouch 1
+    }
 }
 
 # DESIGN RULES
@@ -50,10 +64,3 @@ report_checks -path_delay max -fields {slew cap input_pins fanout} > $build_dir/
 report_cell_usage > $build_dir/5_place_cells.rpt
 
 save_stage 5_place
-
-# BLOCK VIEWS
-# The top reads a partition as its abstract and its timing view at the slow corner.
-if {$write_block_views} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-    write_timing_model $build_dir/$design.lib
-}

@@ -2,6 +2,7 @@ source flow/late_common.tcl
 
 read_corner_libraries
 read_db $build_dir/5_place.odb
+router_settings
 read_late_constraints
 set_layers
 

@@ -38,8 +38,14 @@ if {[file exists $congestion_file]} {
     close $channel
 }
 set channel [open $route_log]
-set short [expr {[regexp {all have free tracks} [read $channel]] ? 0 : $overflow}]
+set route_text [read $channel]
 close $channel
+# A route without congestion writes no markers of its own, and the report then still holds
+# those of the first global route.
+if {[regexp {stored no congestion markers} $route_text]} {
+    set overflow 0
+}
+set short [expr {[regexp {all have free tracks} $route_text] ? 0 : $overflow}]
 estimate_parasitics -global_routing
 read_late_constraints
 report_wire_length -summary -global_route > $build_dir/7_grt_wires.rpt

@@ -72,9 +72,17 @@ proc set_layers {} {
     set_routing_layers -signal $bottom-$top -clock M4-$top
 }
 
+# Settings of the router's own, which the make include gives and each database keeps.
+proc router_settings {} {
+    if {[info exists ::env(PNR_DESIGN_TCL)]} {
+        eval $::env(PNR_DESIGN_TCL)
+    }
+}
+
 proc open_stage {stage} {
     read_libraries
     read_db $::build_dir/$stage.odb
+    router_settings
     read_constraints
     set_layers
 }

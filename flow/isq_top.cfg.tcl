@@ -1,8 +1,9 @@
 # LIBRARIES
-# The partitions come in as the abstracts and timing views written from their placed databases.
+# The partitions come in as the abstracts and slow timing views written from their finished
+# databases. The later stages take each corner's view.
 set partition_dir [file dirname $build_dir]
-set macro_lef_files [list $partition_dir/isq_steer/isq_steer.lef $partition_dir/isq_bank/isq_bank.lef]
-set macro_lib_files [list $partition_dir/isq_steer/isq_steer.lib $partition_dir/isq_bank/isq_bank.lib]
+set macro_lef_files [list $partition_dir/isq_steer/10_views_isq_steer.lef $partition_dir/isq_bank/10_views_isq_bank.lef]
+set macro_lib_files [list $partition_dir/isq_steer/10_views_SS.lib $partition_dir/isq_bank/10_views_SS.lib]
 
 # FLOORPLAN
 # The height follows from the partitions and channels.

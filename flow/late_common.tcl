@@ -55,6 +55,7 @@ proc read_late_constraints {} {
 proc open_late_stage {stage estimate} {
     read_corner_libraries
     read_db $::build_dir/$stage.odb
+    router_settings
     set ::clock_tree_built 1
     read_late_constraints
     set_layers

@@ -3,8 +3,8 @@ design = "designs/isq_bank.json"
 
 [files]
 synth = "build/isq_bank/synth/isq_bank.v"
-def = "build/isq_bank/8_drt.def"
-gds = "build/isq_bank/isq_bank.gds"
+def = "build/isq_bank/9_finish.def"
+gds = "build/isq_bank/9_finish.gds"
 
 # MODES
 [[mode]]
@@ -23,26 +23,31 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # PORT BUDGETS
-# Derived in the partition's constraints from the plan's wire and logic estimates.
+# Derived in the partition's constraints, the input budgets from the routed top.
+[[timing.port]]
+name = "alloc_uop"
+modes = ["func"]
+input_ns = [0.0, 0.630]
+
 [[timing.port]]
 name = "alloc_*"
 modes = ["func"]
-input_ns = [0.0, 0.615]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "wake_*"
 modes = ["func"]
-input_ns = [0.0, 0.670]
+input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "ld_*"
 modes = ["func"]
-input_ns = [0.0, 0.835]
+input_ns = [0.0, 0.810]
 
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.725]
+input_ns = [0.0, 0.715]
 
 [[timing.port]]
 name = "rst_n"

@@ -3,8 +3,8 @@ design = "designs/isq_steer.json"
 
 [files]
 synth = "build/isq_steer/synth/isq_steer.v"
-def = "build/isq_steer/8_drt.def"
-gds = "build/isq_steer/isq_steer.gds"
+def = "build/isq_steer/9_finish.def"
+gds = "build/isq_steer/9_finish.gds"
 
 # MODES
 [[mode]]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/isq_top/synth/isq_top.v"
-def = "build/isq_top/8_drt.def"
-gds = "build/isq_top/isq_top.gds"
+def = "build/isq_top/9_finish.def"
+gds = "build/isq_top/9_finish.gds"
 
 # MODES
 [[mode]]
@@ -24,14 +24,16 @@ model = ["rtl/sim/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "isq_bank"
-lef = "build/isq_bank/isq_bank.lef"
-gds = "build/isq_bank/isq_bank.gds"
+lef = "build/isq_bank/10_views_isq_bank.lef"
+gds = "build/isq_bank/9_finish.gds"
+report = "build/signoff-runs/isq_bank/report.json"
 lib = { slow = "build/isq_bank/10_views_SS.lib", typical = "build/isq_bank/10_views_TT.lib", fast = "build/isq_bank/10_views_FF.lib" }
 
 [[macro]]
 name = "isq_steer"
-lef = "build/isq_steer/isq_steer.lef"
-gds = "build/isq_steer/isq_steer.gds"
+lef = "build/isq_steer/10_views_isq_steer.lef"
+gds = "build/isq_steer/9_finish.gds"
+report = "build/signoff-runs/isq_steer/report.json"
 lib = { slow = "build/isq_steer/10_views_SS.lib", typical = "build/isq_steer/10_views_TT.lib", fast = "build/isq_steer/10_views_FF.lib" }
 
 # SCAN

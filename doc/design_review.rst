@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. They worked concrete cases through it step by step (area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, the design's own hazards), recomputed its budgets and reported only faults that they could
-show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review, and rows
-S1 to S5 from a second review of the plan made by reading it against the requirements.
+show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review, rows S1
+to S5 from a second review of the plan made by reading it against the requirements, and rows T1 to
+T12 from a third review of the changed plan, made by reading it and the RTL against the
+requirements.
 
 The reviewers also worked through the following and found them sound: wakeup coverage of a
 micro-op in flight and in the waiting buffer, the scoreboard's clear against the next group's read,
@@ -153,3 +155,95 @@ Runs named ``test=...`` are runs of the top-level testbench.
        ``cfg_clk`` side.
      - ``test=resets`` (a core reset in each cycle of a transfer, an access in the first cycle
        after the reset)
+   * - T1
+     - The load and completion tags (``ld_*``, ``cpl_*``) enter at mid-height of the strip and
+       reach the farthest comparators of bank 3 through about 310 um of wire, which their input
+       budgets cannot cover.
+     - serious
+     - Open. The pins can move to the centre of the bank stack (about 304 um from the north edge),
+       the comparators can move to the west side of the bank, or both. Flat timing of the strip
+       decides.
+     - none yet (flat timing of the strip, not run)
+   * - T2
+     - Bank 3's free count travels 340 um or more from the south channel to the steer's credit
+       inputs, and steering uses the credits combinationally in the same cycle.
+     - serious
+     - Open. The credit counters can be placed in the channel just south of the steer, and the
+       ``cfg_*`` inputs registered at the steer's boundary.
+     - flat timing of the strip, not run yet. Synthesis of the steer (``make synth-isq_steer``,
+       build/isq_steer/synth) already misses by 314 ps by its layout estimate, from
+       ``cfg_bank_enable`` into steering.
+   * - T3
+     - With one bank enabled, a group with three or four micro-ops for the banks can never be
+       placed, because a bank takes two micro-ops a cycle, and the core hangs.
+     - serious
+     - A CTRL write whose bank enable mask has exactly one bit set leaves the mask as it was.
+     - ``test=regport``, which writes every single-bank mask and checks that it is refused
+   * - T4
+     - The dispatch bus is given the whole 1,111 ps, but a crossing between levels has 981 ps
+       after uncertainty and skew, which leaves about 200 ps inside the bank after the wire.
+     - moderate
+     - Open. The partitions' input budgets were derived again from a routed top (see the header of
+       ``constraints/isq_bank.sdc``) and are still to be confirmed.
+     - flat timing of the strip, not run yet
+   * - T5
+     - The inputs of the STALLS counter travel about 470 um, from the dispatch pins to the counters
+       in the south channel, within one cycle.
+     - moderate
+     - The top registers them on the way (``stall_north_q``, ``stall_mid_q``, ``stall_south_q``,
+       and ``issued_mid_q`` for the issue count). RELEASES and OCCUPANCY have similar long wires
+       and are still open.
+     - ``test=regport`` and ``test=resets`` (counter reads). The remaining wires wait for flat
+       timing of the strip, not run yet.
+   * - T6
+     - A group held in stage 2 could keep the producer banks that it read, and miss a placement
+       made while it waits.
+     - moderate
+     - None needed. The specification and the RTL already apply each held cycle's placements to
+       the banks held in stage 2.
+     - ``test=chains`` and ``test=inflight``
+   * - T7
+     - The bump sites stop at 375 um (VDD) and 400 um (VSS) on a 481 um strip, so its south end,
+       with bank 3 and the register port, has no site nearby.
+     - moderate
+     - The plan's bump rows now cover the whole strip (0 to 481 um), and the top's sign-off takes
+       its power sources from them.
+     - static IR drop of the top at sign-off, not run yet
+   * - T8
+     - Whether a group is placed is known late in stage 2 and then fans out to the enables of the
+       group registers and queue pointers, too far to close in the cycle.
+     - moderate
+     - The steer was restructured. A group stays in one of three rotating buffers from its
+       transfer and only pointers move, and both outcomes of the placement are prepared so that
+       the decision only selects.
+     - synthesis of the steer (``make synth-isq_steer``, build/isq_steer/synth). By its layout
+       estimate it still misses by 314 ps from ``cfg_bank_enable`` (T2) and by 260 ps from the
+       buffer pointer ``oldest_q`` to the SRAM write data.
+   * - T9
+     - ``disp_ready`` is still 1 in the first cycle of a steer reset, so a group can be transferred
+       into a steer that is being cleared.
+     - moderate
+     - ``disp_ready`` is gated by the steer's registered reset.
+     - ``test=core_reset``
+   * - T10
+     - What STATUS shows across a core reset and a ``cfg_clk`` reset was not settled.
+     - moderate
+     - The specification states it, and the synchronizer that carries the core-in-reset level has
+       no reset, so STATUS follows the core through a ``cfg_clk`` reset.
+     - ``test=resets``, which reads STATUS across both resets
+   * - T11
+     - The strip's stack figures do not add up. The listed channels leave 11.93 um for the south
+       channel, not the 11.76 um stated.
+     - minor
+     - The plan states each partition's origin, which shows the channels between partitions at
+       10.044 um and the north channel at 5.046 um, so the stack adds up to 481.152 um.
+     - the top's floorplan, which places the partitions at these origins
+   * - T12
+     - Figures in the plan were stale: 335 um from bank 3's wakeup register to the steer, 255 um
+       and 60% of a 422 um strip for the cross-bank tags, 260 um for the dispatch bus, 18,000
+       cells for the steer and 116,000 in all, and the clock behind the ``disp_ready`` budget.
+     - minor
+     - Corrected in the plan and the integration notes to 346 um, 261 um (54% of 481 um), 265 um,
+       30,289 steer cells and 103,629 in all at the first synthesis, and port budgets counted from
+       the mean clock arrival.
+     - the partition origins in the plan, and the runs record (First synthesis and the bank size)

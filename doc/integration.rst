@@ -1,18 +1,19 @@
 Lunenburg-ISQ integration notes
 ===============================
 
-Lunenburg-ISQ is the instruction scheduler of each core. It is a north-south strip 86 um wide and
-422 um tall (442 um if the steer partition grows at its first synthesis), placed between the
-load-store unit on the west and the execution cluster on the east. Dispatch enters on the north
-edge, and the register port and scan are on the south edge. The ports and their behaviour cycle by
-cycle are stated in the Lunenburg-ISQ interface specification. These notes list what the block
-needs from its neighbours and what the chip team receives.
+Lunenburg-ISQ is the instruction scheduler of each core. It is a north-south strip 95.76 um wide
+and 481.15 um tall (1:5.0), placed between the load-store unit on the west and the execution
+cluster on the east. Dispatch enters on the north edge, and the register port and scan are on the
+south edge. The ports and their behaviour cycle by cycle are stated in the Lunenburg-ISQ interface
+specification. These notes list what the block needs from its neighbours and what the chip team
+receives.
 
 Ports by neighbour
 ------------------
 
-Budgets are at SS in functional mode and are referred to the clock at the pin. Every input is
-assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output to load 4 fF.
+Budgets are at SS in functional mode and are referred to the mean arrival of the port's clock at
+the block's registers, which is the clock pin plus the insertion delay given in the Liberty views.
+Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output to load 4 fF.
 
 ====================  ============================================  ==================  =======
 neighbour             ports                                         edge                budget
@@ -39,7 +40,7 @@ Rename
 
 * A group of up to four micro-ops is presented on ``disp_valid`` and ``disp_uop`` and held until a
   cycle in which ``disp_ready`` is 1. Slot 0 is the oldest, and valid slots may come in any
-  pattern. ``disp_ready`` is a register output.
+  pattern. ``disp_ready`` is a register output gated by the block's registered core reset.
 * Bit 27 of a micro-op marks a single-cycle producer, whose dependents wake on its grant. Every
   other producer must be woken by a load tag or a completion tag from the environment.
 * An issue-port field of 00 is taken as 11 (either port).
@@ -119,9 +120,9 @@ Power
 -----
 
 * The supplies are ``VDD`` and ``VSS``, at 0.63 V for the SS corner.
-* The core's grid feeds the block at bump sites, each rail on a 50 um grid, which land on the
-  block's top straps (M8 and M9). The sites are given in the Lunenburg-ISQ design plan (section
-  Power grid).
+* The core's grid feeds the block at bump sites in rows over the whole strip, each rail on a 50 um
+  grid, which land on the block's top straps (M8 and M9). The sites are given in the Lunenburg-ISQ
+  design plan (section Power grid).
 * Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
   sources. The drop of the core's grid up to the sites is outside this figure.
 * Each of the eight SRAMs counts 1.5 mW. The block's power from the sustained workload is recorded

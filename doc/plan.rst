@@ -22,7 +22,7 @@ Levels and instances
      - module
      - instances
      - contents
-     - cells (estimate)
+     - cells at first synthesis
    * - top
      - ``isq_top``
      - one
@@ -30,23 +30,25 @@ Levels and instances
        to ``u_credit3``), issue staging (``u_issue0`` to ``u_issue3``), register port
        (``u_regport_cfg``, ``u_regport_core``), reset synchronizers (``u_rst_sync``,
        ``u_cfg_rst_sync``), port buffers
-     - 10,000
+     - 3,156, before port buffers and repeaters
    * - bank partition
      - ``isq_bank``
      - ``u_bank0`` to ``u_bank3``
      - entries, tag comparators, age matrix, select, grant-to-tag mux, payload read, the
        previous cycle's wakeup tags
-     - 22,000 each
+     - 17,546 each (``ENTRIES`` = 24)
    * - steer partition
      - ``isq_steer``
      - ``u_steer``
      - dispatch queue, wakeup input registers, scoreboard, producer-bank table, steering,
        waiting buffer with eight SRAMs
-     - 18,000, perhaps 24,000
+     - 30,289
 
-The levels add up to about 116,000 cells (10,000 + 4 x 22,000 + 18,000). The sign-off
-configurations and the locked limits use the level names ``isq_top``, ``isq_bank`` and
-``isq_steer``.
+The levels add up to 103,629 cells at the first synthesis (3,156 + 4 x 17,546 + 30,289), against
+an estimate of about 116,000 (10,000 + 4 x 22,000 + 18,000). The top's port buffers, repeaters and
+hold buffers are added in the layout, and the steer is about 12,000 cells over its estimate (runs
+record, First synthesis and the bank size). The sign-off configurations and the locked limits use
+the level names ``isq_top``, ``isq_bank`` and ``isq_steer``.
 
 The four banks are identical and the top overrides no parameter. The bank's size is ``ENTRIES``,
 which the architecture allows from 16 to 24. It is set after the first
@@ -128,7 +130,7 @@ cycle  level      work
 =====  =========  ==========================================================================
 
 The dispatch bus from the steer's dispatch-bus register to the entry write closes in one cycle,
-about 615 of 1,111 ps to the farthest bank by estimate. No spare register is placed on it, because a
+about 625 of 1,111 ps to the farthest bank by estimate. No spare register is placed on it, because a
 stage that does not compare tags would lose every wakeup of its cycle.
 
 Wakeup loop
@@ -145,9 +147,9 @@ Wakeup in flight
 ~~~~~~~~~~~~~~~~
 
 The steer registers every wakeup input (registered grant tags, load tags and completion tags) once
-at its boundary. The registered grant tags would otherwise travel up to about 335 um from bank 3's
-wakeup register to the steer's south pins, about 750 ps by the estimate of the cross-bank wire
-(see Timing budgets), which would leave about 75 ps for the tag decode, the merge with the
+at its boundary. The registered grant tags would otherwise travel up to about 346 um from bank 3's
+wakeup register to the steer's south pins, about 760 ps by the estimate of the cross-bank wire
+(see Timing budgets), which would leave about 65 ps for the tag decode, the merge with the
 scoreboard read and setup. The steer therefore sees load and completion tags one cycle late and
 grants two cycles late.
 
@@ -355,29 +357,33 @@ the strip, or 0.26 to its ratio.
 Stack and outline
 ~~~~~~~~~~~~~~~~~
 
-================================  =========  ===============================================
-row, north to south               height     contents
-================================  =========  ===============================================
-north channel                     5 um       dispatch port buffers
-``u_steer``                       123.93 um
-channel                           10 um      dispatch-bus repeaters
-``u_bank0``                       75.06 um
-channel                           10 um      bank 0's wakeup register and credit counter
-``u_bank1``                       75.06 um
-channel                           10 um      bank 1's wakeup register and credit counter
-``u_bank2``                       75.06 um
-channel                           10 um      bank 2's wakeup register and credit counter
-``u_bank3``                       75.06 um
-south channel                     12 um      bank 3's wakeup register and credit counter,
-                                             register port, reset synchronizers, scan buffers,
-                                             ``cfg_clk`` tree
-================================  =========  ===============================================
+====================  ==========  ==============  ===============================================
+row, north to south   height      origin (x, y)   contents
+====================  ==========  ==============  ===============================================
+north channel         5.046 um                    dispatch port buffers
+``u_steer``           123.93 um   6, 352.176 um
+channel               10.044 um                   dispatch-bus repeaters
+``u_bank0``           75.06 um    6, 267.072 um
+channel               10.044 um                   bank 0's wakeup register and credit counter
+``u_bank1``           75.06 um    6, 181.968 um
+channel               10.044 um                   bank 1's wakeup register and credit counter
+``u_bank2``           75.06 um    6, 96.864 um
+channel               10.044 um                   bank 2's wakeup register and credit counter
+``u_bank3``           75.06 um    6, 11.76 um
+south channel         11.76 um                    bank 3's wakeup register and credit counter,
+                                                  register port, reset synchronizers, scan buffers,
+                                                  ``cfg_clk`` tree
+====================  ==========  ==============  ===============================================
 
 * The west channel (6 um, load tags and cancel, the clock trunk), the 77.76 um partitions and the
   east channel (12 um, issue staging beside each bank, completion tag buffers) sum to 95.76 um.
-* The height is 5 + 123.93 + 4 x (10 + 75.06) + 12 = 481.17 um, which the 48 nm grid makes
-  481.15 um. The partitions are placed on that grid from the north, so the north channel is
-  5.05 um and the south channel 11.76 um.
+* The channels are set to 5 um (north), 10 um (between partitions) and 12 um (south), so the
+  height is 5 + 123.93 + 4 x (10 + 75.06) + 12 = 481.17 um, which the 48 nm grid makes
+  481.152 um.
+* The partitions are placed from the north, and each origin (the lower-left corner, measured from
+  the outline's south-west corner) is rounded down to the grid. This gives the origins in the
+  table, so the north channel is 5.046 um, each channel between partitions 10.044 um and the
+  south channel 11.76 um, and 5.046 + 123.93 + 4 x 75.06 + 4 x 10.044 + 11.76 = 481.152 um.
 * The aspect ratio is 481.15 / 95.76 = 5.0, the 1:5 asked for.
 
 Every top channel is at most 12 um wide. A bank's wakeup register sits in the channel just south
@@ -453,10 +459,12 @@ Power grid
 * The partitions have M1 rails, M5 and M6 straps and supply pins on M6.
 * The top has M7 straps over the whole strip, dropped onto the partitions' M6 straps, with M8 and M9
   straps above.
-* The block is fed from the core's grid at bump sites, each rail on a 50 um grid. The sites lie
-  in two columns, 18 um and 68 um from the west edge. Along the strip VDD sites are at
-  25, 75 and so on to 375 um from the north edge, and VSS sites at 50, 100 and so on to 400 um,
-  eight of each rail a column. They are given to sign-off as the power sources.
+* The block is fed from the core's grid at bump sites, each rail on a 50 um grid and the rows of
+  the two rails 25 um apart. Measured from the outline's south-west corner, the sites lie in two
+  columns at x = 18 um and x = 68 um and in rows over the whole strip, VSS at y = 0, 50 and so on
+  to 450 um and VDD at y = 25, 75 and so on to 475 um, ten of each rail a column. No point of the
+  481.15 um strip is more than about 31 um along it from a row of either rail. The sites are given
+  to sign-off as the power sources.
 * Each SRAM counts 1.5 mW, 12 mW for the eight in the steer's two columns.
 
 Static IR drop is within 3% per rail for the whole block (18.9 mV at 0.63 V). The drops of the
@@ -470,15 +478,17 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF. Inputs and outputs are
-referred to the clock at the pin, and what is left inside is the period less the budget and the
-30 ps setup uncertainty. Hold is checked with 10 ps uncertainty and no external delay.
+referred to the mean arrival of their clock at the level's registers, so the clock's insertion
+delay is not taken from a budget. What is left inside is the period less the budget and the 30 ps
+setup uncertainty. Hold is checked with 10 ps uncertainty and no external delay.
 
 ==================================  =========  ========  ===========  ==========================
 port                                direction  budget    left inside  note
 ==================================  =========  ========  ===========  ==========================
 ``disp_valid``, ``disp_uop``        in         500 ps    581 ps       dispatch queue at the
                                                                       north edge
-``disp_ready``                      out        500 ps    581 ps       about 100 ps after the flop
+``disp_ready``                      out        500 ps    581 ps       register gated by the
+                                                                      steer's reset
 ``ld_valid``, ``ld_tag``,           in         555 ps    526 ps       tightest port budget
 ``ld_cancel``
 ``cpl_valid``, ``cpl_tag``          in         445 ps    636 ps
@@ -489,9 +499,9 @@ port                                direction  budget    left inside  note
 every port in ``shift``             in, out    4,000 ps  5,970 ps     40% of the 10 ns clock
 ==================================  =========  ========  ===========  ==========================
 
-``disp_ready`` is driven straight from a register placed at the steer's north edge. Of its 581 ps,
-the clock's insertion delay to that register and its clock-to-q take about 480 ps by estimate, which
-leaves about 100 ps for the wire to the pin.
+``disp_ready`` is the steer's ready register gated by the steer's registered reset, both placed at
+the steer's north edge. Its 581 ps cover the register's clock-to-q, the gate, the wire through the
+north channel to the pin and the offset of that register's clock from the mean arrival.
 
 Internal paths
 ~~~~~~~~~~~~~~
@@ -518,21 +528,24 @@ rest on the macro's typical view alone.
      - 526 ps
      - Pins at mid-height, LVT buffers, load matches merged last into the ready bit.
    * - registered grant to the farthest bank
-     - about 570 ps
+     - about 575 ps
      - 981 ps
      - 1,111 ps less 30 ps uncertainty and the 100 ps skew allowed between levels. The tag crosses
-       up to about 255 um (bank 3's register to bank 0's pins), 60% of the 422 um strip, at about
-       2.2 ps a micrometre.
+       up to about 261 um, from bank 3's register in the middle of the south channel (y = 5.88 um)
+       to bank 0's wakeup pins on its south edge (y = 267.07 um), 54% of the 481 um strip, at
+       about 2.2 ps a micrometre.
    * - registered grant to the steer
-     - about 750 ps
+     - about 760 ps
      - 981 ps, less the route inside the steer
-     - About 335 um (4 x 73 + 4 x 10 um and the offset across the strip) at the same rate. After the
-       route inside the steer to its stage-1 logic, about 75 ps would be left for decode, merge and
-       setup, so the steer registers the tags at its boundary.
+     - About 346 um, from the middle of the south channel (y = 5.88 um) to the steer's south edge
+       (y = 352.18 um), at the same rate. After the route inside the steer to its stage-1 logic,
+       about 65 ps would be left for decode, merge and setup, so the steer registers the tags at
+       its boundary.
    * - dispatch bus to the farthest bank
-     - about 615 ps
+     - about 625 ps
      - 1,111 ps
-     - About 260 um from the steer's south edge to bank 3's north pins. One cycle, no spare stage.
+     - About 265 um from the steer's south edge (y = 352.18 um) to bank 3's north pins
+       (y = 86.82 um). One cycle, no spare stage.
    * - SRAM read
      - about 316 ps
      - one cycle

@@ -40,6 +40,9 @@ synthesize = @echo synthesis of $(1); mkdir -p $(2)/synth && \
 PNR_DESIGN_TCL := set_signoff_parts -noise_cures 0
 PNR_SETTINGS    = $(shell $(PNR) -version) $(PNR_DESIGN_TCL)
 
+# $(call pnr_command,design,build dir,script): the command line alone
+pnr_command = DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3)
+
 # $(call pnr_stage,design,build dir,stage script)
 pnr_stage = @echo $(notdir $(basename $(3))) of $(1); DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3) > $(2)/$(notdir $(basename $(3))).log 2>&1 || { tail -30 $(2)/$(notdir $(basename $(3))).log; false; }
 

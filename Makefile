@@ -48,7 +48,7 @@ FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_g
 PLACED_STAGE := 4_scan_stitch
 FINAL_STAGE  := $(lastword $(FLOW_STAGES))
 CORNERS      := SS TT FF
-FLOW_SHARED   = $(filter-out $(foreach stage,$(FLOW_STAGES) 10_views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED   = $(filter-out $(foreach stage,$(FLOW_STAGES) 10_views picture flat_timing,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 
 # A partition's views, read by the top from its floorplan on.
 view_files = build/$(1)/10_views_$(1).lef $(foreach corner,$(CORNERS),build/$(1)/10_views_$(corner).lib)
@@ -117,6 +117,25 @@ equiv-isq_bank: build/isq_bank/synth/isq_bank.v $(if $(filter placed,$(EQ_FROM))
 vectors:
 	python3 model/gen_vectors.py --out tests/cases
 
+# FLAT TIMING
+# The three levels' final netlists and parasitics timed as one design, one corner a run. The
+# corners run one after the other, since they share the constraints log.
+FLAT_DIR       := build/flat
+FLAT_CORNERS   := SS FF
+FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).txt)
+
+$(FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),build/$(level)/$(FINAL_STAGE).odb) \
+		$(foreach level,$(PARTITIONS),$(call view_files,$(level))) \
+		flow/flat_timing.tcl $(FLOW_SHARED) constraints/isq_top.sdc
+	@mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do echo flat timing at $$corner; \
+		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(FLAT_DIR),flow/flat_timing.tcl) > $(FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
+		{ tail -30 $(FLAT_DIR)/flat_timing_$$corner.log; exit 1; }; done
+
+.PHONY: check-flat
+check-flat: $(FLAT_SUMMARIES)
+	python3 flow/check_flat.py $(FLAT_DIR)
+
 # OWN CHECKS
 # Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the
 # placed bank against the floorplan and scan targets. At sign-off every level is held to
@@ -141,7 +160,7 @@ check-scan-$(1): place-$(1) $(if $(filter isq_top,$(1)),place)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-slvt $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+OWN_CHECKS := check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check

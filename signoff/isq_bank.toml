@@ -15,6 +15,19 @@ sdc = ["constraints/isq_bank.sdc"]
 name = "shift"
 sdc = ["constraints/isq_bank_shift.sdc"]
 
+# BASE REVISION
+# Every pin of the final revision exists at base. The load-shadow inputs and the cancel line are
+# unread, and the shadow outputs are tied low, until the final revision's load-hit wakeup.
+[[allow]]
+what = "unread_input"
+names = ["alloc_shadow", "wake_shadow", "ld_cancel"]
+reason = "load-shadow inputs and ld_cancel, read only by the final revision's speculative wakeup"
+
+[[allow]]
+what = "constant_output"
+names = ["gnt_shadow", "iss_shadow"]
+reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -36,6 +36,19 @@ gds = "build/isq_steer/9_finish.gds"
 report = "build/signoff-runs/isq_steer/report.json"
 lib = { slow = "build/isq_steer/10_views_SS.lib", typical = "build/isq_steer/10_views_TT.lib", fast = "build/isq_steer/10_views_FF.lib" }
 
+# BASE REVISION
+# Every pin of the final revision exists at base. The load-shadow inputs and the cancel line are
+# unread, and the shadow outputs are tied low, until the final revision's load-hit wakeup.
+[[allow]]
+what = "unread_input"
+names = ["ld_cancel"]
+reason = "load-shadow inputs and ld_cancel, read only by the final revision's speculative wakeup"
+
+[[allow]]
+what = "constant_output"
+names = ["iss_shadow"]
+reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -80,3 +93,22 @@ reason = "loaded only as the request rises and held until it falls; the core rea
 scheme = "qualified"
 from = ["u_regport_core.access_rdata"]
 reason = "loaded before the acknowledge rises and held until the next request; the cfg_clk side reads it only behind its synchronized acknowledge"
+
+# POWER
+# The bumps of each rail stand in two columns 50 um apart along the whole strip, as the plan
+# places them. Each bump feeds the top's nearest M7 strap of its rail.
+[power]
+sources.VDD = [
+    ["M7", 19.28, 25.0], ["M7", 19.28, 75.0], ["M7", 19.28, 125.0], ["M7", 19.28, 175.0],
+    ["M7", 19.28, 225.0], ["M7", 19.28, 275.0], ["M7", 19.28, 325.0], ["M7", 19.28, 375.0],
+    ["M7", 19.28, 425.0], ["M7", 19.28, 475.0], ["M7", 73.28, 25.0], ["M7", 73.28, 75.0],
+    ["M7", 73.28, 125.0], ["M7", 73.28, 175.0], ["M7", 73.28, 225.0], ["M7", 73.28, 275.0],
+    ["M7", 73.28, 325.0], ["M7", 73.28, 375.0], ["M7", 73.28, 425.0], ["M7", 73.28, 475.0],
+]
+sources.VSS = [
+    ["M7", 13.88, 2.0], ["M7", 13.88, 50.0], ["M7", 13.88, 100.0], ["M7", 13.88, 150.0],
+    ["M7", 13.88, 200.0], ["M7", 13.88, 250.0], ["M7", 13.88, 300.0], ["M7", 13.88, 350.0],
+    ["M7", 13.88, 400.0], ["M7", 13.88, 450.0], ["M7", 67.88, 2.0], ["M7", 67.88, 50.0],
+    ["M7", 67.88, 100.0], ["M7", 67.88, 150.0], ["M7", 67.88, 200.0], ["M7", 67.88, 250.0],
+    ["M7", 67.88, 300.0], ["M7", 67.88, 350.0], ["M7", 67.88, 400.0], ["M7", 67.88, 450.0],
+]

@@ -318,7 +318,9 @@ that field as it was, and its steering mode bit still takes effect. One bank tak
 micro-ops a cycle, so it could never place a group with three or four micro-ops for the banks. A
 mask of 0 or of two or more banks is written as given. With every bank disabled, dispatch stops at
 the first group that has a micro-op for a bank, and releases stop, until a write enables two or
-more banks.
+more banks. Steering reads CTRL through a register of its own, so a write takes effect in
+steering one ``clk`` cycle after the core-side CTRL register takes it, well before ``reg_ack``
+rises.
 
 A core-side access crosses to the core by a request/acknowledge handshake through two-flop
 synchronizers. A read captures the register into a hold register, which has no reset and changes

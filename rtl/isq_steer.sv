@@ -47,6 +47,22 @@ module isq_steer
 
   assign rst = ~rst_n_q;
 
+  // CONTROL REGISTER
+  // CTRL comes from the register port at the far end of the strip, so steering reads it from
+  // these flops. A write reaches them long before its acknowledge crosses back to cfg_clk.
+  logic [BANKS-1:0]                    bank_enable_q;
+  logic                                steer_mode_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_enable_q <= '1;
+      steer_mode_q <= 1'b0;
+    end else begin
+      bank_enable_q <= cfg_bank_enable;
+      steer_mode_q <= cfg_steer_mode;
+    end
+  end
+
   // WAKEUP REGISTER
   logic [SNOOP_N-1:0]              snoop_valid_q;
   logic [SNOOP_N-1:0][TAG_W-1:0]   snoop_tag_q;
@@ -64,7 +80,7 @@ module isq_steer
   // GROUP BUFFERS
   // Three buffers hold the groups of stage 2, stage 1 and the queue's second entry in age
   // order. A group stays in the buffer written at its transfer and only the pointers follow
-  // it, so the late placement result drives a few flops instead of a thousand enables.
+  // it, so the late placement result loads stage 2's tags and ports but never the payloads.
   logic [2:0][DISP_W-1:0]              group_slot_q;
   logic [2:0][DISP_W-1:0][UOP_W-1:0]   group_uop_q;
   logic [1:0]                          oldest_q;     // buffer of the oldest group
@@ -166,7 +182,6 @@ module isq_steer
   end
 
   // STAGE 2 REGISTERS
-  logic [DISP_W-1:0]                   s2_slot;
   logic [DISP_W-1:0][UOP_W-1:0]        s2_uop;
   logic [DISP_W-1:0][1:0]              s2_ready_q;
   logic [DISP_W-1:0][1:0][1:0]         s2_bank_q;    // producer bank of each source
@@ -175,7 +190,14 @@ module isq_steer
   logic [LANES-1:0][UOP_W-1:0]         lane_uop_q;
   logic [LANES-1:0][1:0]               lane_ready_q;
 
-  assign s2_slot = staged_q ? group_slot_q[oldest_q] : '0;
+  // Steering reads stage 2's tags and ports from flops of their own, loaded from stage 1 as the
+  // group moves, so that the buffer select stays off the snoop, the compares and the placement.
+  logic [DISP_W-1:0][1:0][TAG_W-1:0]   s2_src_q;
+  logic [DISP_W-1:0][TAG_W-1:0]        s2_dst_q;
+  logic [DISP_W-1:0]                   s2_dst_valid_q;
+  logic [DISP_W-1:0][1:0]              s2_ports_q;
+  logic [DISP_W-1:0]                   s2_slot_q;
+
   assign s2_uop = group_uop_q[oldest_q];
 
   // CANDIDATES
@@ -188,12 +210,21 @@ module isq_steer
 
   assign cand_uop = {s2_uop, lane_uop_q};
 
+  logic [CANDS-1:0][1:0]               cand_ports;
+
   always_comb begin
-    for (int c = 0; c < CANDS; c++) begin
-      cand_src[c][0] = cand_uop[c][SRC0_LSB +: TAG_W];
-      cand_src[c][1] = cand_uop[c][SRC1_LSB +: TAG_W];
-      cand_dst[c] = cand_uop[c][DST_LSB +: TAG_W];
-      cand_dst_valid[c] = cand_uop[c][DST_VLD];
+    for (int l = 0; l < LANES; l++) begin
+      cand_src[l][0] = lane_uop_q[l][SRC0_LSB +: TAG_W];
+      cand_src[l][1] = lane_uop_q[l][SRC1_LSB +: TAG_W];
+      cand_dst[l] = lane_uop_q[l][DST_LSB +: TAG_W];
+      cand_dst_valid[l] = lane_uop_q[l][DST_VLD];
+      cand_ports[l] = lane_uop_q[l][PORTS_LSB +: 2];
+    end
+    for (int k = 0; k < DISP_W; k++) begin
+      cand_src[LANES+k] = s2_src_q[k];
+      cand_dst[LANES+k] = s2_dst_q[k];
+      cand_dst_valid[LANES+k] = s2_dst_valid_q[k];
+      cand_ports[LANES+k] = s2_ports_q[k];
     end
   end
 
@@ -250,7 +281,7 @@ module isq_steer
 
   always_comb begin
     for (int k = 0; k < DISP_W; k++) begin
-      two_unready[k] = s2_slot[k] & ~cand_ready[k+2][0] & ~cand_ready[k+2][1]
+      two_unready[k] = s2_slot_q[k] & ~cand_ready[k+2][0] & ~cand_ready[k+2][1]
                      & (cand_src[k+2][0] != cand_src[k+2][1]);
       for (int s = 0; s < 2; s++) begin
         for (int l = 0; l < LANES; l++) begin
@@ -260,13 +291,22 @@ module isq_steer
     end
   end
 
-  // A buffer-bound slot without room falls back to a bank.
+  // A buffer-bound slot without room falls back to a bank. The room for each number of older
+  // writes is compared ahead, and the count of older writes only selects.
+  logic [DISP_W-1:0]                   wbuf_below;   // room after j more writes
+
+  always_comb begin
+    for (int j = 0; j < DISP_W; j++) begin
+      wbuf_below[j] = wbuf_count < 8'(WBUF_N - j);
+    end
+  end
+
   always_comb begin
     reserve[LANES-1:0] = '0;
     wbuf_before = '0;
     wbuf_any = wbuf_count != 8'd0;
     for (int k = 0; k < DISP_W; k++) begin
-      room[k] = ({5'b0, wbuf_before} + wbuf_count) < 8'(WBUF_N);
+      room[k] = wbuf_below[wbuf_before[1:0]];
       to_wbuf[k] = two_unready[k] & room[k];
       reserve[k+2] = wbuf_any;
       wbuf_before = wbuf_before + {2'b0, two_unready[k]};
@@ -280,9 +320,9 @@ module isq_steer
     pref_bank[LANES-1:0] = '0;
     pref_cand[LANES-1:0] = '0;
     for (int k = 0; k < DISP_W; k++) begin
-      active[k+2] = s2_slot[k] & ~to_wbuf[k];
+      active[k+2] = s2_slot_q[k] & ~to_wbuf[k];
       unready_src[k] = cand_ready[k+2][0];
-      prefer[k+2] = ~cfg_steer_mode & ~(cand_ready[k+2][0] & cand_ready[k+2][1]) & ~two_unready[k];
+      prefer[k+2] = ~steer_mode_q & ~(cand_ready[k+2][0] & cand_ready[k+2][1]) & ~two_unready[k];
       pref_bank[k+2] = s2_bank_now[k][unready_src[k]];
       pref_cand[k+2] = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -333,7 +373,7 @@ module isq_steer
   isq_steer_place u_place (
     .credit    (bank_credit),
     .pending   (pending),
-    .enable    (cfg_bank_enable),
+    .enable    (bank_enable_q),
     .active    (active),
     .reserve   (reserve),
     .prefer    (prefer),
@@ -373,7 +413,7 @@ module isq_steer
   // ISSUE PORTS ALLOWED
   always_comb begin
     for (int c = 0; c < CANDS; c++) begin
-      allowed[c] = cand_uop[c][PORTS_LSB +: 2];
+      allowed[c] = cand_ports[c];
       if (allowed[c] == 2'b00) begin
         allowed[c] = 2'b11;
       end
@@ -457,6 +497,24 @@ module isq_steer
   );
 
   // STAGE 2 UPDATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_slot_q <= '0;
+      s2_src_q <= '0;
+      s2_dst_q <= '0;
+      s2_dst_valid_q <= '0;
+      s2_ports_q <= '0;
+    end else if (move) begin
+      s2_slot_q <= s1_slot;
+      s2_src_q <= s1_src;
+      for (int k = 0; k < DISP_W; k++) begin
+        s2_dst_q[k] <= s1_uop[k][DST_LSB +: TAG_W];
+        s2_dst_valid_q[k] <= s1_uop[k][DST_VLD];
+        s2_ports_q[k] <= s1_uop[k][PORTS_LSB +: 2];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_ready_q <= '0;

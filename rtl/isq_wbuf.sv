@@ -179,20 +179,43 @@ module isq_wbuf
   end
 
   // POINTERS AND COUNTS
-  // Every outcome of the release and of the placement is summed ahead of them, and they only
-  // select, because both arrive late.
+  // Every outcome of the writes, the release and the placement is summed ahead of them, and
+  // they only select, because all three arrive late.
   logic [1:0]                    release_n;
+  logic [DISP_W+2:0][7:0]        count_step;      // count_q + d - 2
+  logic [DISP_W:0][6:0]          tail_step;       // tail_q + w
   logic [2:0][7:0]               count_kept;      // by number released
   logic [2:0][7:0]               count_written;
   logic [2:0][6:0]               head_next;
+  logic [6:0]                    tail_written;
 
   assign release_n = {1'b0, release0} + {1'b0, release1};
 
   always_comb begin
+    for (int d = 0; d < DISP_W + 3; d++) begin
+      count_step[d] = count_q + 8'(d) - 8'd2;
+    end
+    for (int w = 0; w <= DISP_W; w++) begin
+      tail_step[w] = tail_q + 7'(w);
+    end
+  end
+
+  always_comb begin
     for (int r = 0; r < 3; r++) begin
-      count_kept[r] = count_q - 8'(r);
-      count_written[r] = count_q + {5'b0, write_count} - 8'(r);
+      count_kept[r] = count_step[2 - r];
+      count_written[r] = count_step[2 - r];
+      for (int w = 1; w <= DISP_W; w++) begin
+        if (write_count == 3'(w)) begin
+          count_written[r] = count_step[w + 2 - r];
+        end
+      end
       head_next[r] = head_q + 7'(r);
+    end
+    tail_written = tail_step[0];
+    for (int w = 1; w <= DISP_W; w++) begin
+      if (write_count == 3'(w)) begin
+        tail_written = tail_step[w];
+      end
     end
   end
 
@@ -204,7 +227,7 @@ module isq_wbuf
       release_count_q <= '0;
     end else begin
       head_q <= head_next[release_n];
-      tail_q <= write_commit ? tail_q + {4'b0, write_count} : tail_q;
+      tail_q <= write_commit ? tail_written : tail_q;
       count_q <= write_commit ? count_written[release_n] : count_kept[release_n];
       release_count_q <= release_n;
     end

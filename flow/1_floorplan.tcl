@@ -183,8 +183,17 @@ foreach {lower upper cut_pitch} $strap_connects {
     }
 }
 
+set macro_grids {}
 foreach {grid cells lower upper cut_pitch} $macro_connects {
-    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo $macro_halo
+    if {$grid ni $macro_grids} {
+        lappend macro_grids $grid
+        define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo $macro_halo
+        foreach {strap_grid layer width pitch offset} $macro_straps {
+            if {$strap_grid eq $grid} {
+                add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset
+            }
+        }
+    }
     if {$cut_pitch eq "-"} {
         add_pdn_connect -grid $grid -layers [list $lower $upper]
     } else {

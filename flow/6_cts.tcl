@@ -90,8 +90,29 @@ foreach port [clock_ports] {
 }
 
 # SRAM CLOCKS
-# Each SRAM clock pin joins the nearest leaf net below its old net, so that it is clocked with
-# the flops around it.
+# An SRAM's two clock pins load a net with 50 fF, which would slow the edges of any leaf that
+# they joined. Each SRAM gets a clock buffer of its own instead, fed from the net that feeds
+# the nearest leaf buffer, so that it is clocked at the leaves' level beside the flops around it.
+proc leaf_drivers {root} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isClocked]} {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || !$sinks || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[tree_root $net] eq $root} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+
 proc tree_root {net} {
     while {1} {
         set driver ""
@@ -107,35 +128,43 @@ proc tree_root {net} {
     }
 }
 
+set sram_clocks [dict create]
 foreach {iterm root} $sram_clock_pins {
-    lassign [$iterm getAvgXY] - x y
+    dict lappend sram_clocks [[$iterm getInst] getName] $iterm $root
+}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+dict for {name pins} $sram_clocks {
+    lassign $pins first root
+    lassign [$first getAvgXY] - x y
     set nearest ""
-    foreach net [$block getNets] {
-        set driver ""
-        set sinks 0
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            } elseif {[$other isClocked]} {
-                incr sinks
-            }
-        }
-        if {$driver eq "" || !$sinks || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        if {[tree_root $net] ne $root} continue
+    foreach driver [leaf_drivers $root] {
         lassign [$driver getAvgXY] - driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$nearest eq "" || $distance < $best} {
-            set nearest $net
+            set nearest $driver
             set best $distance
         }
     }
     if {$nearest eq ""} {
-        error "no leaf of the tree of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "no leaf of the tree of [$root getName] for $name"
     }
-    $iterm connect $nearest
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [expr {double($best) / $dbu}]]
+    set feed [[[$nearest getInst] findITerm A] getNet]
+    set label [regsub -all {\W+} $name _]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$label]
+    set net [odb::dbNet_create $block clknet_sram_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach {iterm -} $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked by its own buffer on %s, %.1f um from the nearest leaf buffer" \
+        $name [$feed getName] [expr {double($best) / $dbu}]]
 }
+global_connect
+detailed_placement
 
 # CONSTRAINTS
 # Port budgets follow the tree, so the constraints are read again with propagated clocks.

@@ -31,6 +31,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 set macro_lef_files {}
 set macro_lib_files {}
+set macro_straps {}
 set signal_wire_layers {}
 source flow/$design.cfg.tcl
 

@@ -52,8 +52,14 @@ set strap_connects {
     M2 M5 -
     M5 M6 -
 }
+# Each SRAM draws its current through the M4 pins under it. Over the SRAMs the M5 straps run
+# five times as dense, so that more vias carry it to M5 and on to the M6 straps.
+set macro_straps {
+    sram M5 0.12 1.08 0.300
+}
 set macro_connects {
     sram fakeregfile_32x46 M4 M5 -
+    sram fakeregfile_32x46 M5 M6 -
 }
 set supply_pin_layer M6
 

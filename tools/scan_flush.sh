@@ -15,12 +15,12 @@ fail() {
 }
 
 # STITCHED SOURCES
-# Each level's own chains come from the DEF written by the stitching step, unless
+# Each level's own chains come from its finished DEF, unless
 # LEVEL=FILE names another DEF or netlist.
 declare -A source=(
-    [isq_bank]=build/isq_bank/4_scan_stitch.def
-    [isq_steer]=build/isq_steer/4_scan_stitch.def
-    [isq_top]=build/isq_top/4_scan_stitch.def
+    [isq_bank]=build/isq_bank/9_finish.def
+    [isq_steer]=build/isq_steer/9_finish.def
+    [isq_top]=build/isq_top/9_finish.def
 )
 for item in "$@"; do
     [[ $item == *=* && -n ${source[${item%%=*}]+set} ]] || fail "$item is not LEVEL=FILE"

@@ -155,7 +155,7 @@ check-floorplan-$(1): place-$(1)
 check-reset-$(1): synth
 	bash tools/reset_x.sh $(1) netlist
 
-check-scan-$(1): place-$(1) $(if $(filter isq_top,$(1)),place)
+check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 	bash tools/scan_flush.sh $(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -165,6 +165,7 @@ OWN_CHECKS := check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
 # reads their verdicts from their runs. The lock keeps to one whole run at a time under -j.
+SIGNOFF_FLAGS ?=
 BENCH_OUT   ?= build/bench
 EARLY_OUT   ?= build/early
 SIGNOFF_OUT ?= build/signoff-runs
@@ -179,7 +180,7 @@ define signoff_rules
 .PHONY: signoff-$(1) bench-$(1) early-$(1)
 signoff-$(1): flow-$(1) $(if $(filter isq_top,$(1)),$(foreach level,$(PARTITIONS),signoff-$(level)))
 	@mkdir -p $(SIGNOFF_OUT)
-	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS)
 
 bench-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-bench

@@ -323,11 +323,11 @@ Partition sizes
 ~~~~~~~~~~~~~~~
 
 Utilization is cell area (taps and macros included) over the core, measured at the floorplan with
-the scan flops in and before repair. Our first estimate (22,000 cells at about 0.11 um2 a bank,
+the scan flops in and before repair. The first estimate (22,000 cells at about 0.11 um2 a bank,
 18,000 to 24,000 cells for the steer) gave 68 x 73 um partitions and an 86 x 422 um strip. The
 netlists came out larger. At 68 um the bank's netlist below needed 68 x 85.6 um and an earlier
-steer netlist (4,724 um2 after the scan swap) 68 x 139 um, a strip of 86 x 538 um (1:6.3). We
-therefore widen the partitions and let their heights follow from the netlists.
+steer netlist (4,724 um2 after the scan swap) 68 x 139 um, a strip of 86 x 538 um (1:6.3). The
+partitions are therefore widened, and their heights follow from the netlists.
 
 =========  ==============================  ================  ======  ======  ====  =================
 partition  netlist                         cells and macros  taps    target  rows  outline
@@ -344,7 +344,7 @@ steer      synthesis of 30,289 cells,      4,828 um2, with   42 um2  53%     451
   (4,828 + 42) / 0.53 = 9,188 um2, so the five partitions need C = 4 x 5,491 + 9,188 = 31,150 um2.
 * With partitions W um wide, each core is W - 2.16 um wide (1.08 um margins). The strip is W + 18
   um wide and 57 + 5 x 2.16 + C / (W - 2.16) um tall (channels, margins and cores).
-* A ratio of exactly 1:5 gives W = 77.9 um. We take 77.76 um, which is 1,400 sites of core
+* A ratio of exactly 1:5 gives W = 77.9 um. The partitions take 77.76 um, which is 1,400 sites of core
   (75.6 um) and lies on the 48 nm track grid.
 * The bank then needs 270 rows (48.8%) and the steer 451 rows (52.9%), as the scan-swap stage
   reports on these netlists.

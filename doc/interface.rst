@@ -466,34 +466,34 @@ free_count[2:0]        out    entries freed in the previous cycle
 
 ``isq_steer`` (one instance, ``u_steer``):
 
-=====================  =====  ====================================================================
-port                   dir    meaning
-=====================  =====  ====================================================================
-clk, rst_n, scan_en    in     as for the bank
-scan_in[3:0]           in     north edge
-scan_out[3:0]          out    south edge
-disp_valid[3:0]        in     as at the top
-disp_uop[319:0]        in
-disp_ready             out
-alloc_valid[23:0]      out    bit 6b+s: bus slot s is valid for bank b
-alloc_port[5:0]        out    as for the bank
-alloc_ready[11:0]      out
-alloc_shadow[23:0]     out    0 at base
-alloc_uop[479:0]       out
-wake_valid[7:0]        in     registered grant tags, slot 2b+p for bank b port p
-wake_tag[63:0]         in
-wake_shadow[15:0]      in     unread at base
-ld_valid[1:0]          in
-ld_tag[15:0]           in
-ld_cancel              in     unread at base
-cpl_valid[1:0]         in
-cpl_tag[15:0]          in
-credit[19:0]           in     [5b+4:5b] the top's credit count of bank b
-cfg_bank_enable[3:0]   in     CTRL[3:0], in the core domain
-cfg_steer_mode         in     CTRL[4]
-cfg_wbuf_count[7:0]    out    micro-ops in the waiting buffer (register)
-cfg_release_count[1:0] out    micro-ops released in the previous cycle (register)
-=====================  =====  ====================================================================
+======================  =====  ====================================================================
+port                    dir    meaning
+======================  =====  ====================================================================
+clk, rst_n, scan_en     in     as for the bank
+scan_in[3:0]            in     north edge
+scan_out[3:0]           out    south edge
+disp_valid[3:0]         in     as at the top
+disp_uop[319:0]         in
+disp_ready              out
+alloc_valid[23:0]       out    bit 6b+s: bus slot s is valid for bank b
+alloc_port[5:0]         out    as for the bank
+alloc_ready[11:0]       out
+alloc_shadow[23:0]      out    0 at base
+alloc_uop[479:0]        out
+wake_valid[7:0]         in     registered grant tags, slot 2b+p for bank b port p
+wake_tag[63:0]          in
+wake_shadow[15:0]       in     unread at base
+ld_valid[1:0]           in
+ld_tag[15:0]            in
+ld_cancel               in     unread at base
+cpl_valid[1:0]          in
+cpl_tag[15:0]           in
+credit[19:0]            in     [5b+4:5b] the top's credit count of bank b
+cfg_bank_enable[3:0]    in     CTRL[3:0], in the core domain
+cfg_steer_mode          in     CTRL[4]
+cfg_wbuf_count[7:0]     out    micro-ops in the waiting buffer (register)
+cfg_release_count[1:0]  out    micro-ops released in the previous cycle (register)
+======================  =====  ====================================================================
 
 Every partition output is driven from a register, except the bank's ``gnt_*`` (the grant of the
 cycle) and ``iss_uop`` (read from the entries in the cycle after the grant), and the steer's

@@ -11,13 +11,13 @@ and the partitions widened. The five partitions need 31,150 um2 of core, and an
 exact 1:5 needs 77.9 um partitions. The partitions take 77.76 um, which is 1,400 sites and on
 the 48 nm track grid.
 
-==========  =========================  =====================  ==========
-level       outline before (um)        outline after (um)     placed WNS
-==========  =========================  =====================  ==========
-isq_bank    68 x 85.59                 77.76 x 75.06          -22.3 to -31.6 ps
-isq_steer   68 x 139.05                77.76 x 123.93         -506.3 to -421.8 ps
-isq_top     86 x 538.42 (1:6.3)        95.76 x 481.15 (1:5.02) -225.5 to -189.7 ps
-==========  =========================  =====================  ==========
+=========  ===================  =======================  ===================
+level      outline before (um)  outline after (um)       placed WNS
+=========  ===================  =======================  ===================
+isq_bank   68 x 85.59           77.76 x 75.06            -22.3 to -31.6 ps
+isq_steer  68 x 139.05          77.76 x 123.93           -506.3 to -421.8 ps
+isq_top    86 x 538.42 (1:6.3)  95.76 x 481.15 (1:5.02)  -225.5 to -189.7 ps
+=========  ===================  =======================  ===================
 
 Utilization at the floorplan was 48.82% (bank) and 52.90% (steer), placed
 51.91% and 55.90%. The steer's and the top's misses came from the steer's

@@ -173,7 +173,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach {layer width pitch offset} $straps {
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    set spacing {}
+    if {[dict exists $strap_spacing $layer]} {
+        set spacing [list -spacing [dict get $strap_spacing $layer]]
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$spacing
 }
 foreach {lower upper cut_pitch} $strap_connects {
     if {$cut_pitch eq "-"} {

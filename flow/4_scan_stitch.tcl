@@ -152,7 +152,10 @@ dict for {index members} $chains {
     set head [$scan_in getNet]
     set through_partitions [expr {[source_block $tail] ne ""}]
     if {$through_partitions} {
+        # The partitions' end of the chain leaves the port below, so its net loses the port's
+        # name, which a reader of the layout would take for the port's own net.
         set head $tail
+        $head rename "scan_partitions_$index"
     }
     if {$head eq "NULL"} {
         set head [odb::dbNet_create $block "scan_in\[$index\]"]

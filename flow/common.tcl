@@ -32,6 +32,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set macro_lef_files {}
 set macro_lib_files {}
 set macro_straps {}
+set strap_spacing {}
 set signal_wire_layers {}
 source flow/$design.cfg.tcl
 

@@ -57,8 +57,12 @@ set straps {
     M6 0.288 5.4 0.513
     M7 0.544 10.8 2.0
     M8 1.6 21.6 4.0
-    M9 1.6 21.6 6.0
+    M9 1.6 25.0 14.12
 }
+# The bumps stand in columns at x = 18 and 68 um, the rails alternating along each column. M9
+# runs in pairs 25 um apart, VSS then VDD 4 um apart, so that both rails of a column lie under
+# its bumps (VSS at 15.2 and 65.2 um, VDD at 20.8 and 70.8 um).
+set strap_spacing {M9 4.0}
 # lower, upper, cut pitch: pdngen's default V6 and V8 arrays break the deck's spacing.
 set strap_connects {
     M1 M2 -

@@ -20,7 +20,14 @@ workload's file also holds the window over which its throughput is measured. Eve
 byte-identical from fixed seeds. Each case also checks its own intent on the model before the file
 is written (for example that the workload sustains 4.000 micro-ops a cycle, or that a consumer is
 granted in the cycle that the specification gives), and the generator stops on the first failed
-check.
+check. Every field that a micro-op does not use is random: the payload, the destination field of a
+micro-op without a destination and the tag fields of invalid sources.
+
+Some directed cases fill the banks in a chosen order. The generator tries the dispatch sequence
+ahead on a copy of the model, and it assumes that a bank writes its lowest free entry first, so
+that a place in the order of writing is an entry. The assumption only aims the stimulus. The
+checks stay those of the specification, and a bank that allocated otherwise would still be
+checked in full, only with less even coverage of its entry pairs.
 
 Testbench
 ---------
@@ -51,6 +58,8 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
    * - ``test=crossbank``
      - Arrival to issue in six cycles with ready sources, a producer and its dependents in one
        group, and dependents waiting in other banks, granted two cycles after their producer.
+       A consumer whose tag reaches steering only while it is in stage 2, on each of the twelve
+       wakeup slots, from each group slot and source, with a tag and its complement.
    * - ``test=inflight``
      - A producer's tag of each kind (load, completion, grant in the consumer's bank, grant in
        another bank) lands at every offset from four cycles before to seven cycles after the
@@ -60,13 +69,25 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
    * - ``test=wbuf``
      - The head window's first look three cycles after a write, a buffer filled to 128 with its head
        held and then drained two a cycle in order, and releases that wait for free lanes while the
-       banks are full.
+       banks are full. Two micro-ops released together whose second tag reaches steering only
+       while they are in the release lanes, on each wakeup slot, from each lane and source, with a
+       tag and its complement.
    * - ``test=banks``
      - Full banks with dispatch stalled and then recovering, the last entry of each bank kept for
        the waiting buffer, and stalls under mixed traffic with a busy buffer.
+       Every entry of every bank waiting on one producer, for each bank and port of the producer
+       and each source of the consumers, woken by an alu's grant with a tag and its complement.
+       The same with a load or mul producer, whose grant must not wake anyone before its tag.
+       Ages shuffled by each bit of the place in the bank's order of writing, then every entry
+       ready on one port at once, so that each grant is checked against the oldest-ready rule.
+       Ready and waiting consumers on either source mixed into nearly full banks, so that both
+       micro-ops written into a bank in one cycle differ in readiness.
    * - ``test=disable``
      - Banks disabled while they hold entries drain and take nothing new. With every bank disabled,
        buffer-only groups pass and the first group for a bank stops dispatch. Steering mode 1.
+       In steering mode 1, full banks with shuffled ages are woken one entry a cycle, so that each
+       grant sets the entry left from the last grant against a chosen new one, until most ordered
+       pairs of entries have met as the two oldest requesters of a port.
    * - ``test=core_reset``
      - Two core resets in mid-traffic. Micro-ops in flight are dropped, ``disp_ready`` is 0 through
        the reset and 1 again from edge e+4.
@@ -78,7 +99,10 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
        an unlisted address during a long core reset, and a write and a read held over it. A core
        reset in each ``clk`` cycle of a write and of a read, a ``cfg_clk`` reset in each
        ``cfg_clk`` cycle of both, resets in mid-traffic, and an access in the first cycle after
-       each reset.
+       each reset. A core reset of 120 cycles that starts from 30 ``clk`` cycles before to 20
+       after the request of a write and of a read. A request made inside the reset is
+       acknowledged only after it and then performed, and a read never returns the hold register's
+       older value.
    * - ``test=random,seed=1``
      - Random traffic in bursts, with every issue-port pattern, spurious wakeups and ``ld_cancel``
        toggling (unread at base).
@@ -105,6 +129,15 @@ The sign-off command runs, for ``isq_top``, ``isq_bank`` and ``isq_steer``:
 
 It also checks equivalence, the clock-domain crossings, timing in both modes, and the layout, power
 and physical checks. Those are part of sign-off and not of this plan.
+
+Two kinds of mutant change no output under legal traffic, so no test can catch them:
+
+* The reset value of an entry's source tags. An entry's tags are loaded by its write before the
+  entry is valid, and they reach an output only through the grant of a valid entry.
+* A waiting-buffer SRAM bank written in every cycle. An idle write goes to the bank's word at the
+  tail, with zeros. That word is either beyond the tail, where a real write comes before any
+  read, or, with the buffer within three entries of full, the entry of that bank in the head
+  window, which the window has already loaded and never reads again.
 
 Project checks
 --------------

@@ -58,6 +58,10 @@ module isq_tb;
   // cfg_clk synchronizer stages, the reg_ack register and one cfg_clk cycle of sampling.
   localparam real RACE_NS = 40.0;
 
+  // A core reset longer than RACE_NS, so that an acknowledge inside it can be told from one
+  // that was already crossing when it started.
+  localparam int LONG_RESET_CYCLES = 120;
+
   // BENCH STATE
   string    test_name;
   int       seed;
@@ -99,6 +103,7 @@ module isq_tb;
   int       write_outcomes [2];  // core reset sweep: writes lost, writes kept
   int       read_outcomes [2];   // reads of the old value, of the reset value
   int       sweep_before;        // accesses acknowledged before rst_n fell
+  int       long_inside;         // long reset sweep: requests made inside the reset
   int       accesses;
   bit       parked;              // groups transferred now wait behind disabled banks
   realtime  cfg_edges [$];       // recent cfg_clk posedges
@@ -997,6 +1002,13 @@ module isq_tb;
     $display("resets: core reset in each clk cycle of a write and a read done: %0d acknowledged before the reset, %0d writes kept, %0d cleared by the reset, %0d reads of the old value, %0d of the reset value",
              sweep_before, write_outcomes[1], write_outcomes[0], read_outcomes[0], read_outcomes[1]);
 
+    for (int k = -30; k <= 20; k += 2) begin
+      long_reset_in_transfer(1, k);
+      long_reset_in_transfer(0, k);
+    end
+    $display("resets: long core reset from 30 clk cycles before to 20 after a write and a read done: %0d requests made during the reset",
+             long_inside);
+
     for (int j = 0; j < int'(transfer_ns / (2 * CFG_HALF_NS)) + 3; j++) begin
       cfg_reset_in_transfer(1, j);
       cfg_reset_in_transfer(0, j);
@@ -1131,6 +1143,66 @@ module isq_tb;
       read_outcomes[swept == 32'h0F]++;
   endtask
 
+  // Long core reset with the request of a CTRL write (0x0F to 0x1E) or read (of 0x10) raised k clk
+  // cycles after rst_n falls, or -k cycles before it. The read hold register is loaded with 0x13
+  // first, which no outcome of the read may return. A request made once the core logic is in reset
+  // waits for its end and is then performed.
+  task automatic long_reset_in_transfer(input bit write, input int k);
+    logic [31:0] data;
+    logic [31:0] after;
+    bit          done;
+    realtime     fall;
+    realtime     rise;
+    realtime     acked;
+    realtime     requested;
+    string       what;
+
+    what = $sformatf("long core reset %0d clk cycles from the request of a CTRL %s", k, write ? "write" : "read");
+    register_write(CTRL, 32'h13);
+    check_read(CTRL, 32'h13, {what, ": CTRL before the reset"});
+    register_write(CTRL, write ? 32'h0F : 32'h10);
+    @(negedge clk);
+    fall = 1.0e9;
+    rise = 1.0e9;
+    fork
+      begin
+        repeat (k > 0 ? k : 0) @(negedge clk);
+        register_access(write, CTRL, 32'h1E, data, done, 400);
+        acked = reg_t_ack;
+        requested = reg_t_req;
+      end
+      begin
+        repeat (k < 0 ? -k : 0) @(negedge clk);
+        fall = $realtime;
+        rst_n = 0;
+        repeat (LONG_RESET_CYCLES) @(negedge clk);
+        rise = $realtime;
+        rst_n = 1;
+      end
+    join
+    if (!done) begin
+      fail({what, ": access did not complete"});
+      return;
+    end
+
+    // The core logic is in reset from three clk edges after rst_n falls.
+    if (requested > fall + 3 * period_ns && requested < rise) begin
+      long_inside++;
+      if (acked < rise)
+        fail($sformatf("%s: requested at %t inside the reset, acknowledged at %t before its end at %t",
+                       what, requested, acked, rise));
+    end
+    if (acked > fall + RACE_NS && acked < rise)
+      fail($sformatf("%s: acknowledged at %t during the core reset", what, acked));
+
+    // Acknowledged before the end of the reset: performed before it. After: performed after it.
+    register_read(CTRL, after);
+    if (write && after !== (acked < rise ? 32'h0F : 32'h1E))
+      fail($sformatf("%s: CTRL %h after a write acknowledged at %t, reset %t to %t", what, after, acked, fall, rise));
+    if (!write && data !== (acked < rise ? 32'h10 : 32'h0F))
+      fail($sformatf("%s: read %h, acknowledged at %t, reset %t to %t", what, data, acked, fall, rise));
+  endtask
+
   // cfg reset from cfg_clk cycle j of a CTRL write of 0x1F or of a read of OCCUPANCY.
   task automatic cfg_reset_in_transfer(input bit write, input int j);
     logic [31:0] swept_data;
@@ -1247,6 +1319,7 @@ module isq_tb;
     uops_checked = 0;
     write_outcomes = '{0, 0};
     sweep_before = 0;
+    long_inside = 0;
     read_outcomes = '{0, 0};
     accesses = 0;
     cfg_slip_ns = 0.0;

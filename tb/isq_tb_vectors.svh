@@ -33,6 +33,7 @@ logic        vec_ex_ready;
 logic [7:0]  vec_ex_valid;
 logic [15:0] vec_ex_shadow;
 logic [79:0] vec_ex_uop [0:7];
+int          vec_ex_id [0:7];
 
 int          vec_errors;
 int          vec_printed;
@@ -88,8 +89,7 @@ function automatic void vec_report(string what, logic [79:0] expected, logic [79
   vec_errors++;
   if (vec_printed < 20) begin
     if (is_uop)
-      $display("VECTOR MISMATCH cycle %0d %s expected id %0h (%h) got id %0h (%h)",
-               vec_cycle, what, expected[79:56], expected, got[79:56], got);
+      $display("VECTOR MISMATCH cycle %0d %s expected %h got %h", vec_cycle, what, expected, got);
     else
       $display("VECTOR MISMATCH cycle %0d %s expected %0h got %0h", vec_cycle, what, expected, got);
   end
@@ -129,12 +129,12 @@ task automatic vec_run_cycle();
       if (disp_ready !== vec_ex_ready) vec_report("disp_ready", 80'(vec_ex_ready), 80'(disp_ready), 0);
       for (int p = 0; p < 8; p++) begin
         if (iss_valid[p] !== vec_ex_valid[p] && iss_valid[p] === 1'b1)
-          vec_report($sformatf("iss_valid[%0d] (id %0h)", p, iss_uop[80*p+56 +: 24]), 80'(vec_ex_valid[p]),
+          vec_report($sformatf("iss_valid[%0d] (%h)", p, iss_uop[80*p +: 80]), 80'(vec_ex_valid[p]),
                      80'(iss_valid[p]), 0);
         else if (iss_valid[p] !== vec_ex_valid[p])
           vec_report($sformatf("iss_valid[%0d]", p), 80'(vec_ex_valid[p]), 80'(iss_valid[p]), 0);
         else if (vec_ex_valid[p] && iss_uop[80*p +: 80] !== vec_ex_uop[p])
-          vec_report($sformatf("iss_uop[%0d]", p), vec_ex_uop[p], iss_uop[80*p +: 80], 1);
+          vec_report($sformatf("iss_uop[%0d] (id %0h)", p, vec_ex_id[p]), vec_ex_uop[p], iss_uop[80*p +: 80], 1);
       end
       if (iss_shadow !== vec_ex_shadow) vec_report("iss_shadow", 80'(vec_ex_shadow), 80'(iss_shadow), 0);
     end
@@ -239,9 +239,14 @@ task automatic run_vectors(input string path, output int errors);
           next = 3;
           for (int p = 0; p < 8; p++) begin
             vec_ex_uop[p] = '0;
+            vec_ex_id[p] = 0;
             if (vec_ex_valid[p]) begin
-              if (next < count && vec_uops.exists(int'(vec_tok[next]))) vec_ex_uop[p] = vec_uops[int'(vec_tok[next])];
-              else vec_fail($sformatf("line %0d names an undefined micro-op", line_number));
+              if (next < count && vec_uops.exists(int'(vec_tok[next]))) begin
+                vec_ex_uop[p] = vec_uops[int'(vec_tok[next])];
+                vec_ex_id[p] = int'(vec_tok[next]);
+              end else begin
+                vec_fail($sformatf("line %0d names an undefined micro-op", line_number));
+              end
               next++;
             end
           end

@@ -463,8 +463,10 @@ Power grid
   the two rails 25 um apart. Measured from the outline's south-west corner, the sites lie in two
   columns at x = 18 um and x = 68 um and in rows over the whole strip, VSS at y = 0, 50 and so on
   to 450 um and VDD at y = 25, 75 and so on to 475 um, ten of each rail a column. No point of the
-  481.15 um strip is more than about 31 um along it from a row of either rail. The sites are given
-  to sign-off as the power sources.
+  481.15 um strip is more than about 31 um along it from a row of either rail. A bump lands on a
+  16 um pad. The top's M9 straps run in pairs 25 um apart, VSS then VDD 4 um apart (VSS at x =
+  15.2 and 65.2 um, VDD at 20.8 and 70.8 um), so both rails of a column lie under its pads. Each
+  bump is given to sign-off as nine points 2 um apart along its strap, across the pad.
 * Each SRAM counts 1.5 mW, 12 mW for the eight in the steer's two columns.
 
 Static IR drop is within 3% per rail for the whole block (18.9 mV at 0.63 V). The drops of the

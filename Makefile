@@ -136,6 +136,32 @@ $(FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),build/$(level)/$(FINAL_STAGE).odb
 check-flat: $(FLAT_SUMMARIES)
 	python3 flow/check_flat.py $(FLAT_DIR)
 
+# HAND-OFF
+# The views that chip integration takes for every level: GDS, DEF, netlists, parasitics and
+# constraints, and the partitions' abstracts and timing views.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: flow $(FLAT_SUMMARIES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		cp build/$$level/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+		cp build/$$level/$(FINAL_STAGE).def $(HANDOFF_DIR)/$$level/$$level.def; \
+		cp build/$$level/$(FINAL_STAGE).v $(HANDOFF_DIR)/$$level/$$level.v; \
+		cp build/$$level/$(FINAL_STAGE)_pg.v $(HANDOFF_DIR)/$$level/$${level}_pg.v; \
+		cp constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	@for level in $(PARTITIONS); do \
+		cp build/$$level/10_views_$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef; \
+		for corner in $(CORNERS); do \
+			cp build/$$level/10_views_$$corner.lib $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib; \
+			cp build/$$level/10_views_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+		done; \
+	done
+	@for corner in $(FLAT_CORNERS); do cp $(FLAT_DIR)/isq_top_$$corner.spef $(HANDOFF_DIR)/isq_top/isq_top_$$corner.spef; done
+	@ls -R $(HANDOFF_DIR)
+
 # OWN CHECKS
 # Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the
 # placed bank against the floorplan and scan targets. At sign-off every level is held to

@@ -27,7 +27,7 @@ the net above the nearest leaf buffer, so it is clocked at the leaves' level.
 =========================  ===========================  ==========================
 check                      before                       after
 =========================  ===========================  ==========================
-ir, worst rail              2.98% (VSS)                  0.71% (4.95 mV)
+ir, worst rail              2.98% (VSS)                  0.83% (5.84 mV)
 clocks, slew at TT         88.2 ps, 456 pins over 60    pass
 setup SS, detailed route   +6.6 ps                      +12.4 ps
 hold FF, detailed route    +7.5 ps                      +11.9 ps
@@ -35,8 +35,9 @@ hold FF, detailed route    +7.5 ps                      +11.9 ps
 
 The "before" figures of ir come from the first full sign-off of the steer, and
 those of clocks from ``signoff run signoff/isq_steer.toml --only
-ir,clocks,slack,routing``, which already had the new grid and passed ir. The
-"after" clocks figure is from ``--only clocks,slack`` on the new tree. Both
+ir,clocks,slack,routing``, which already had the new grid (0.71% drop there).
+The "after" figures come from the steer's full sign-off on the new grid and
+tree (Sign-off of every level). Both
 fixes are in the steer's flow settings and stage scripts, and the bank, which
 has no SRAMs, is unaffected.
 

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one layout run of a level at SS, with the stage that it reached. WNS and TNS are
+setup at SS, hold is the worst of SS and FF, overflow counts the gcell edges over capacity at
+global route, DRC counts the router's violations after detailed route, and area is the cells'
+area at the last stage (SRAMs and partitions aside). The records named in the last column give
+the cause and the fix.
+
+=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+#  run                                level      stage           WNS (ps)  TNS (ps)  hold (ps)  ovf  DRC  record
+=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+1  first placement, 86 um strip       isq_bank   placement       -22.3                                    Strip aspect ratio
+1                                     isq_steer  placement       -506.3
+1                                     isq_top    placement       -225.5
+2  partitions widened to 77.76 um     isq_bank   placement       -31.6                                    Strip aspect ratio
+2                                     isq_steer  placement       -421.8
+2                                     isq_top    placement       -189.7
+3  bank on the 68 um floorplan        isq_bank   detailed route  -16.8                          1    0    First full pass
+4  first full pass, every level       isq_bank   GDS             +10.1     0         +13.0      2    0    First full pass
+4                                     isq_steer  GDS             -313.5    -178,871  -5.4       115  0    Steer timing after layout
+4                                     isq_top    GDS             -21.4     -32.3     +15.2      0    0    First full pass
+5  steer RTL reworked                 isq_steer  GDS             +6.6      0         +7.5       8    0    Steer timing after layout
+6  steer SRAM grid and clock buffers  isq_steer  GDS             +12.4     0         +11.9      5    0    Steer power grid and SRAM clocks
+7  top on the new partitions          isq_top    GDS             +54.6     0         +15.2      0    0    First full pass
+8  top M9 pairs under the bumps       isq_top    GDS             +61.2     0         +15.7      0    0    First full pass
+=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+
+Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and
+5,414.6 um2 (run 6), top 33,940.7 um2 with the partitions' outlines counted as cells (run 8).
+Runs 1 to 3 were made before these records kept area.
+
+The sign-off command's own figures, one row a level and figure, are kept in ``signoff.csv``,
+which ``signoff run --record`` writes.

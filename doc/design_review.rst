@@ -160,19 +160,18 @@ Runs named ``test=...`` are runs of the top-level testbench.
        reach the farthest comparators of bank 3 through about 310 um of wire, which their input
        budgets cannot cover.
      - serious
-     - Open. The pins can move to the centre of the bank stack (about 304 um from the north edge),
-       the comparators can move to the west side of the bank, or both. Flat timing of the strip
-       decides.
-     - none yet (flat timing of the strip, not run)
+     - None needed. Flat timing of the routed strip meets these paths with 111.8 ps to spare at
+       SS (``ld_tag`` into bank 0) and 117.6 ps into bank 3, with the pins where the plan puts
+       them, because the top buffers the tags along the west channel.
+     - ``make check-flat`` (run record First full pass)
    * - T2
      - Bank 3's free count travels 340 um or more from the south channel to the steer's credit
        inputs, and steering uses the credits combinationally in the same cycle.
      - serious
-     - Open. The credit counters can be placed in the channel just south of the steer, and the
-       ``cfg_*`` inputs registered at the steer's boundary.
-     - flat timing of the strip, not run yet. Synthesis of the steer (``make synth-isq_steer``,
-       build/isq_steer/synth) already misses by 314 ps by its layout estimate, from
-       ``cfg_bank_enable`` into steering.
+     - The ``cfg_*`` inputs are registered at the steer's boundary, and the steer's use of the
+       credits was restructured. The credit counters stay in the channels beside their banks.
+     - ``make check-flat``: the credit paths into the steer meet with 61.1 ps at SS (run record
+       First full pass, Steer timing after layout)
    * - T3
      - With one bank enabled, a group with three or four micro-ops for the banks can never be
        placed, because a bank takes two micro-ops a cycle, and the core hangs.
@@ -183,18 +182,19 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The dispatch bus is given the whole 1,111 ps, but a crossing between levels has 981 ps
        after uncertainty and skew, which leaves about 200 ps inside the bank after the wire.
      - moderate
-     - Open. The partitions' input budgets were derived again from a routed top (see the header of
-       ``constraints/isq_bank.sdc``) and are still to be confirmed.
-     - flat timing of the strip, not run yet
+     - The partitions' input budgets were derived again from a routed top (see the header of
+       ``constraints/isq_bank.sdc``), and the bank meets them.
+     - ``make check-flat``: every path into a bank meets with 111.8 ps or more at SS (run record
+       First full pass)
    * - T5
      - The inputs of the STALLS counter travel about 470 um, from the dispatch pins to the counters
        in the south channel, within one cycle.
      - moderate
      - The top registers them on the way (``stall_north_q``, ``stall_mid_q``, ``stall_south_q``,
-       and ``issued_mid_q`` for the issue count). RELEASES and OCCUPANCY have similar long wires
-       and are still open.
-     - ``test=regport`` and ``test=resets`` (counter reads). The remaining wires wait for flat
-       timing of the strip, not run yet.
+       and ``issued_mid_q`` for the issue count). RELEASES and OCCUPANCY have similar long wires,
+       which the top's own layout and flat timing of the strip both meet.
+     - ``test=regport`` and ``test=resets`` (counter reads), ``make check-flat`` (run record
+       First full pass)
    * - T6
      - A group held in stage 2 could keep the producer banks that it read, and miss a placement
        made while it waits.
@@ -216,9 +216,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The steer was restructured. A group stays in one of three rotating buffers from its
        transfer and only pointers move, and both outcomes of the placement are prepared so that
        the decision only selects.
-     - synthesis of the steer (``make synth-isq_steer``, build/isq_steer/synth). By its layout
-       estimate it still misses by 314 ps from ``cfg_bank_enable`` (T2) and by 260 ps from the
-       buffer pointer ``oldest_q`` to the SRAM write data.
+     - the steer's layout (run record Steer timing after layout). The pointer still fanned out
+       too far, so stage 2 now also keeps the group's tags, ports and slot in registers of its
+       own. The steer meets by 12.4 ps after detailed route.
    * - T9
      - ``disp_ready`` is still 1 in the first cycle of a steer reset, so a group can be transferred
        into a steer that is being cleared.

@@ -32,3 +32,23 @@ Runs 1 to 3 were made before these records kept area.
 
 The sign-off command's own figures, one row a level and figure, are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.
+
+Placed slack and cell counts
+----------------------------
+
+The current layouts after placement and repair (stage 5, ideal clocks, SS, ``make flow``), with
+the cell counts of their synthesis:
+
+=========  ===============  ==============  ============  ===========  =====
+level      synthesis cells  placed cells    placed WNS    utilization  SLVT
+=========  ===============  ==============  ============  ===========  =====
+isq_bank   17,607           20,582          +20.9 ps      53.84%       17.9%
+isq_steer  30,681           35,158          +49.6 ps      57.81%       21.2%
+isq_top    3,215            5,921           +94.9 ps      75.62%       1.6%
+=========  ===============  ==============  ============  ===========  =====
+
+All levels together hold 3,215 + 4 x 17,607 + 30,681 = 104,324 cells at synthesis, against the
+specification's estimate of about 116,000. The bank is 17,607 cells at ``ENTRIES`` = 24, the
+largest size that the architecture allows, against its estimate of 22,000, and the steer is
+30,681 against 18,000 (run record First synthesis and the bank size). The top's utilization
+counts the partitions' outlines.

@@ -71,7 +71,9 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
        held and then drained two a cycle in order, and releases that wait for free lanes while the
        banks are full. Two micro-ops released together whose second tag reaches steering only
        while they are in the release lanes, on each wakeup slot, from each lane and source, with a
-       tag and its complement.
+       tag and its complement. Groups with one to four micro-ops for the buffer in chosen slots
+       while it holds 124 to 128 entries, so that each one goes to the buffer or to a bank as the
+       room for it says.
    * - ``test=banks``
      - Full banks with dispatch stalled and then recovering, the last entry of each bank kept for
        the waiting buffer, and stalls under mixed traffic with a busy buffer.
@@ -82,6 +84,10 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
        ready on one port at once, so that each grant is checked against the oldest-ready rule.
        Ready and waiting consumers on either source mixed into nearly full banks, so that both
        micro-ops written into a bank in one cycle differ in readiness.
+       Groups of three and four ready micro-ops at reserve 0 into banks whose free entries just
+       cover them. Groups whose third and fourth micro-ops go to one bank, for each bank and each
+       pair of banks of the first two, with the fourth allowed on both ports, so that its port
+       must differ from the third's.
    * - ``test=disable``
      - Banks disabled while they hold entries drain and take nothing new. With every bank disabled,
        buffer-only groups pass and the first group for a bank stops dispatch. Steering mode 1.
@@ -130,7 +136,7 @@ The sign-off command runs, for ``isq_top``, ``isq_bank`` and ``isq_steer``:
 It also checks equivalence, the clock-domain crossings, timing in both modes, and the layout, power
 and physical checks. Those are part of sign-off and not of this plan.
 
-Two kinds of mutant change no output under legal traffic, so no test can catch them:
+Some mutants change no output under legal traffic, so no test can catch them:
 
 * The reset value of an entry's source tags. An entry's tags are loaded by its write before the
   entry is valid, and they reach an output only through the grant of a valid entry.
@@ -138,6 +144,18 @@ Two kinds of mutant change no output under legal traffic, so no test can catch t
   tail, with zeros. That word is either beyond the tail, where a real write comes before any
   read, or, with the buffer within three entries of full, the entry of that bank in the head
   window, which the window has already loaded and never reads again.
+* The release lanes' term in the placement of a group with mixed reserves (``lanes_ok``), with
+  lane 0's found bit stuck at 1 or lane 1's active bit inverted. A lane is placed at reserve 0
+  ahead of every group slot, so when lane 0 finds no bank no group slot finds one either, and the
+  group fails on its own picks. Lane 1 finds no bank only when the enabled banks have fewer than
+  two free entries in all, and a mixed group needs at least two.
+* The lane bits of a group slot's producer (``pref_cand``) set beside an older group slot that is
+  the producer. The older slot's bank overrides a lane's bank in the choice, so the extra bit is
+  never used.
+* The third active group slot left out of the mixed-reserve test (``mixed``). That test matters
+  only when a slot at reserve 0 that prefers a bank comes before a slot at reserve 1. Reserve 1
+  starts behind a slot bound for the buffer, so a slot at reserve 1 after the third active slot
+  would need five slots in the group.
 
 Project checks
 --------------

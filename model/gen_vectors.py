@@ -1045,6 +1045,44 @@ def wbuf_trace(h, kind):
     return [e for e in h.model.trace if e[1] == kind]
 
 
+# Groups after a fill of the buffer to level entries, with its head held, so that the count
+# stays where the fill and the groups leave it. In a shape, "T" is a micro-op with two unready
+# sources and "r" a ready one. Each "T" goes to the buffer exactly when the count plus the older
+# writes of its group is below 128, and to a bank otherwise.
+def near_full_round(h, level, shapes):
+    loads = held(h, ["load"] * 4)
+    fill = [h.new_uop("store", [dst(h, loads[0]), dst(h, loads[1])]) for _ in range(level)]
+    queue_groups(h, fill)
+    groups = []
+    for shape in shapes:
+        group = []
+        for c in shape:
+            if c == "T":
+                group.append(h.new_uop("alu", [dst(h, loads[2]), dst(h, loads[3])], ports=h.rng.choice((0, 1, 2, 3))))
+            else:
+                group.append(h.new_uop("alu", [const(h)], ports=h.rng.choice((0, 1, 2, 3))))
+        h.group(*group)
+        groups.append((shape, group))
+    h.run(level // 4 + 30)
+    written = {e[3] for e in wbuf_trace(h, "wbuf_write")}
+    check(all(u in written for u in fill), "wbuf: fill not written")
+    count = level
+    for shape, group in groups:
+        for c, uop in zip(shape, group):
+            if c == "T":
+                room = count < im.WBUF_N
+                check((uop in written) == room, f"wbuf: {shape} at {level} not steered by the room")
+                count += room
+    check(h.model.tail - h.model.head == count, "wbuf: count after the near-full groups")
+    h.release_held(loads[0])
+    h.release_held(loads[1])
+    h.release_held(loads[2], h.cycle + 70)
+    h.release_held(loads[3], h.cycle + 75)
+    h.drain()
+    h.retire_all()
+    h.run(6)
+
+
 def case_wbuf(entries):
     h = new_harness("wbuf", 505, entries)
     h.notes = []
@@ -1158,6 +1196,11 @@ def case_wbuf(entries):
             h.drain()
             h.retire_all()
             h.run(3)
+
+    # groups that meet the last entries of the buffer, with its head held
+    for level, shapes in ((125, ["TrrT", "rrrT", "rrrT"]), (126, ["rrrT", "TrrT"]), (125, ["TTTT"]),
+                          (126, ["rTTT"]), (127, ["TrTr"]), (124, ["rTrT", "TTrT"])):
+        near_full_round(h, level, shapes)
     h.final_checks()
     return h
 
@@ -1372,6 +1415,63 @@ def reserve_group(h, entries, one, three):
     h.run(4)
 
 
+# A group of ready micro-ops with the buffer empty, so every slot is at reserve 0, into banks
+# with the free entries given. The free entries just cover the group, and would not if any
+# slot were held to a reserve of 1. Both ports are allowed, so nothing contends.
+def free_group(h, entries, frees, slots):
+    holds = held(h, ["load"] * 4)
+    start = len(h.model.trace)
+    fill = []
+    for bank in range(4):
+        count = entries - frees[bank]
+        uops = [waiter(h, dst(h, holds[bank]), h.rng.randrange(2), 0, None) for _ in range(count)]
+        for k in range(0, count, 2):
+            h.group(*uops[k:k + 2])
+        fill += uops
+    run_until_written(h, fill, start)
+    check(occupancy(h) == [entries - f for f in frees], f"{h.name}: banks not filled as planned {occupancy(h)}")
+    group = [waiter(h, None, 0, h.rng.choice((0, 3)), h.rng.choice((const(h), None))) if c == "x" else None
+             for c in slots]
+    h.group(*group)
+    h.run(10)
+    for uop in group:
+        if uop is not None:
+            check(h.info(uop).issue == h.info(uop).accept + 6, f"{h.name}: group into {frees} stalled")
+    for uop in holds:
+        h.release_held(uop)
+    h.drain()
+    h.retire_all()
+    h.run(4)
+
+
+# Groups whose last two micro-ops go to one bank, the first two to the other banks in every
+# pairing. The last one is allowed on both ports, so it takes the port that the one before it
+# in the bank did not.
+def port_pairs(h, bank):
+    holds = held(h, ["load"] * 4)
+    groups = []
+    others = [b for b in range(4) if b != bank]
+    for n, (first, second) in enumerate((a, b) for a in others for b in others):
+        group = [waiter(h, dst(h, holds[b]), h.rng.randrange(2), h.rng.choice((0, 1, 2, 3)),
+                        h.rng.choice((const(h), None))) for b in (first, second)]
+        group.append(waiter(h, dst(h, holds[bank]), h.rng.randrange(2), (1, 3, 0, 2)[n % 4],
+                            h.rng.choice((const(h), None))))
+        group.append(waiter(h, dst(h, holds[bank]), h.rng.randrange(2), h.rng.choice((0, 3)),
+                            h.rng.choice((const(h), None))))
+        h.group(*group)
+        groups.append(group)
+    h.run(30)
+    for k, uop in enumerate(holds):
+        h.release_held(uop, h.cycle + k)
+    h.drain()
+    for group in groups:
+        third, fourth = h.info(group[2]), h.info(group[3])
+        check(third.port // 2 == bank and fourth.port // 2 == bank, f"{h.name}: pair not in bank {bank}")
+        check(fourth.port % 2 != third.port % 2, f"{h.name}: pair in bank {bank} on one port")
+    h.retire_all()
+    h.run(4)
+
+
 def case_banks(entries):
     h = new_harness("banks", 606, entries)
 
@@ -1438,6 +1538,11 @@ def case_banks(entries):
         fill_round(h, entries, "alu", n % 4, n // 4, 0, take_tag(h), mixed=True)
     for one, three in ((0, 1), (1, 0), (2, 3), (3, 2), (1, 3), (2, 0)):
         reserve_group(h, entries, one, three)
+    for frees, slots in (((1, 1, 1, 1), "xxxx"), ((1, 1, 1, 0), "xxx-"), ((0, 1, 1, 1), "x-xx"),
+                         ((2, 1, 0, 0), "xx-x"), ((1, 0, 2, 1), "xxxx"), ((0, 2, 0, 1), "-xxx")):
+        free_group(h, entries, frees, slots)
+    for bank in range(4):
+        port_pairs(h, bank)
     h.final_checks()
     h.summary = f"{stalls} stall cycles"
     return h

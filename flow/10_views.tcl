@@ -22,6 +22,50 @@ if {!$write_block_views} {
         read_lef $lef
     }
     read_db $build_dir/9_finish.odb
+
+    # The top's drop analysis draws a block's current at the middle of each of its supply pin
+    # shapes, so a strap across the whole block would take it all at one point. The partition's
+    # current reaches its supply straps through the straps below them, so each supply pin is cut
+    # into one shape for each of their pitches. The finished database keeps its straps whole.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {layer width pitch offset} $straps {
+        if {$layer ne $supply_pin_layer} {
+            set tap_pitch [expr {round($pitch * $dbu)}]
+        }
+    }
+    foreach net {VDD VSS} {
+        set bterm [$block findBTerm $net]
+        foreach bpin [$bterm getBPins] {
+            set pieces {}
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                if {[$layer getName] ne $supply_pin_layer || max($x2 - $x1, $y2 - $y1) <= 2 * $tap_pitch} {
+                    lappend pieces [list $layer $x1 $y1 $x2 $y2]
+                    continue
+                }
+                set along_x [expr {$x2 - $x1 > $y2 - $y1}]
+                set length [expr {$along_x ? $x2 - $x1 : $y2 - $y1}]
+                set count [expr {$length / $tap_pitch}]
+                for {set piece 0} {$piece < $count} {incr piece} {
+                    set from [expr {$piece * $length / $count}]
+                    set to [expr {($piece + 1) * $length / $count}]
+                    if {$along_x} {
+                        lappend pieces [list $layer [expr {$x1 + $from}] $y1 [expr {$x1 + $to}] $y2]
+                    } else {
+                        lappend pieces [list $layer $x1 [expr {$y1 + $from}] $x2 [expr {$y1 + $to}]]
+                    }
+                }
+            }
+            odb::dbBPin_destroy $bpin
+            foreach piece $pieces {
+                set new_pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $new_pin {*}$piece
+                $new_pin setPlacementStatus FIRM
+            }
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $build_dir/10_views_$design.lef
 
     # CORNERS

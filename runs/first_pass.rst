@@ -63,8 +63,21 @@ failed four checks:
   are listed as a static crossing, with the reason.
 * The bumps had been given as single points on the M7 straps. The top's M9 straps now run in
   VSS-VDD pairs under the plan's two bump columns, and each bump feeds its strap at nine points
-  across its 16 um pad. The drop fell to 0.78% (run ``--only ir,structure,crossings,slack``,
-  which also passed the other three).
+  across its 16 um pad. A run of ``--only ir,structure,crossings,slack`` then read 0.78% and
+  passed the other three, but without the power check the partitions' currents were not
+  counted. With ``--only power,ir`` the drop was still 6.2% (VDD) and 6.0% (VSS), at the
+  steer's centre.
+* The top's analysis draws a hardened block's current at the middle of each of its supply pin
+  shapes, and each partition's M6 straps were one pin shape across the whole block. The steer's
+  current therefore entered the top's grid along one line at x = 44.88 um, and a bank alone, at
+  6.9 mW, read 1.4% there. The current really reaches those straps through the partition's M5
+  straps every 5.4 um, so the abstracts now declare one pin shape for each M5 pitch, and the
+  finished databases keep their straps whole. A trial with pins cut this way read 1.97% on the
+  same grid, and so did the final sign-off. The margin is 0.035 points.
+
+The steer's power (63.9 mW in the workload) is mostly its SRAMs': each counts the 4.97 mW that
+its Liberty view states in the workload plus the specification's 1.5 mW, about four times the
+specification's figure. The drop is therefore an estimate on the high side.
 
 Flat timing
 -----------
@@ -77,6 +90,41 @@ derate) to the clock pin of a bank's clock gate (130 ps with the early derate). 
 above its registers in the tree by design. The figure stands in the pending list against the
 specification's 100 ps. The paths across partition boundaries keep 61.1 ps of setup at SS (into the
 steer) and 17.1 ps of hold at FF.
+
+Sign-off of every level
+-----------------------
+
+The final run of ``make signoff SIGNOFF_FLAGS=--record`` (the top again after its abstracts'
+pins were cut) gave, from each run's summary:
+
+::
+
+  SIGNOFF PASS isq_bank: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS isq_steer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS isq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============  ==============
+figure                      isq_bank        isq_steer       isq_top
+==========================  ==============  ==============  ==============
+setup / hold slack          +10.4 / +12.3   +26.1 / +11.4   +59.8 / +14.9
+                            ps              ps              ps
+synthesis / placed cells    17,607 /        30,673 /        3,210 / 6,137
+                            21,196          36,607
+utilization                 55.34%          58.82%          75.72%
+static IR drop              0.31%           0.84%           1.97%
+power (workload, TT)        6.87 mW         63.9 mW         96.3 mW, all
+                                                            levels
+clock skew / latency        11.0 / 166 ps   17.4 / 145 ps   12.1 / 245 ps
+mutants caught, all /       29 of 30 /      27 of 30 /      30 of 30 /
+control                     20 of 20        18 of 20        19 of 20
+==========================  ==============  ==============  ==============
+
+Coverage is 99.3% of lines and 99.0% of branches, and the workload gives 4.000 micro-ops a
+cycle. The top's skew and latency count only its own registers, as the command measures them.
+The own checks on the same layouts: ``check-slvt`` passes (19.3% in the strip, 24,644 of 127,528
+cells), every ``check-floorplan``, ``check-reset`` and ``check-scan`` passes (four chains of
+613 and 614 flops in a bank, 795 and 796 in the steer, 3,472 and 3,478 through the strip and 49
+on ``cfg_clk``), and ``check-flat`` fails on the pair skew above.
 
 Not run
 -------

@@ -1,0 +1,41 @@
+name,figure,value
+isq_bank,bench_uops_per_cycle,4
+isq_bank,cell_area_um2,3022.01
+isq_bank,core_area_um2,5511.24
+isq_bank,die_area_um2,5836.67
+isq_bank,excepted_endpoints,0
+isq_bank,exceptions,2
+isq_bank,hold_slack_ns,0.012293
+isq_bank,period_ns,1.111
+isq_bank,power_mw,6.86539
+isq_bank,setup_slack_ns,0.01038
+isq_bank,synth_cells,17607
+isq_bank,timed_endpoints,10236
+isq_bank,wire_length_um,182939
+isq_steer,bench_uops_per_cycle,4
+isq_steer,cell_area_um2,4555.23
+isq_steer,core_area_um2,9205.81
+isq_steer,die_area_um2,9636.8
+isq_steer,excepted_endpoints,0
+isq_steer,exceptions,2
+isq_steer,hold_slack_ns,0.011429
+isq_steer,period_ns,1.111
+isq_steer,power_mw,63.9041
+isq_steer,setup_slack_ns,0.026077
+isq_steer,synth_cells,30673
+isq_steer,timed_endpoints,14634
+isq_steer,wire_length_um,341930
+isq_top,bench_uops_per_cycle,4
+isq_top,cell_area_um2,752.415
+isq_top,core_area_um2,44823.9
+isq_top,die_area_um2,46075.1
+isq_top,excepted_endpoints,296
+isq_top,exceptions,14
+isq_top,hold_slack_ns,0.014932
+isq_top,max_delays_ns,1.111
+isq_top,period_ns,1.111
+isq_top,power_mw,96.3188
+isq_top,setup_slack_ns,0.059838
+isq_top,synth_cells,3210
+isq_top,timed_endpoints,11038
+isq_top,wire_length_um,276837

@@ -24,6 +24,7 @@ the cause and the fix.
 6  steer SRAM grid and clock buffers  isq_steer  GDS             +12.4     0         +11.9      5    0    Steer power grid and SRAM clocks
 7  top on the new partitions          isq_top    GDS             +54.6     0         +15.2      0    0    First full pass
 8  top M9 pairs under the bumps       isq_top    GDS             +61.2     0         +15.7      0    0    First full pass
+9  partition pins cut at M5 pitch     isq_top    GDS             +61.2     0         +15.7      0    0    First full pass
 =  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
 
 Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and

@@ -48,7 +48,8 @@ FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_g
 PLACED_STAGE := 4_scan_stitch
 FINAL_STAGE  := $(lastword $(FLOW_STAGES))
 CORNERS      := SS TT FF
-FLOW_SHARED   = $(filter-out $(foreach stage,$(FLOW_STAGES) 10_views picture flat_timing,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+# A level's stages read the shared scripts and its own settings only.
+FLOW_SHARED   = $(filter-out $(foreach stage,$(FLOW_STAGES) 10_views picture flat_timing,flow/$(stage).tcl) flow/%.cfg.tcl,$(wildcard flow/*.tcl))
 
 # A partition's views, read by the top from its floorplan on.
 view_files = build/$(1)/10_views_$(1).lef $(foreach corner,$(CORNERS),build/$(1)/10_views_$(corner).lib)
@@ -59,7 +60,7 @@ STAGE_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call view_files,$(level))
 
 define stage_rules
 build/$(1)/$(2).sha: $(3) $(STAGE_NEEDS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $(STAGE_FILES_$(1)) flow/$(2).tcl $$(FLOW_SHARED) constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) $(2) $$(PNR_SETTINGS))
+	$$(call stamp,$$@,$(3) $(STAGE_FILES_$(1)) flow/$(2).tcl $$(FLOW_SHARED) flow/$(1).cfg.tcl constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) $(2) $$(PNR_SETTINGS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha
 	$$(call pnr_stage,$(1),build/$(1),flow/$(2).tcl)
@@ -84,11 +85,12 @@ picture-$(1): build/$(1)/$(FINAL_STAGE).odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
 
-# PARTITION VIEWS
-# The abstract and one timing view a corner, from the finished database.
+# BLOCK VIEWS
+# The abstract and one timing view a corner, from the finished database: the partitions' for the
+# top, and the top's for chip integration.
 define view_rules
 build/$(1)/10_views.sha: build/$(1)/$(FINAL_STAGE).odb FORCE
-	$$(call stamp,$$@,build/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) constraints/$(1).sdc,$(1) 10_views $(CORNERS) $$(PNR_SETTINGS))
+	$$(call stamp,$$@,build/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) flow/$(1).cfg.tcl constraints/$(1).sdc,$(1) 10_views $(CORNERS) $$(PNR_SETTINGS))
 
 $(call view_files,$(1)) &: build/$(1)/10_views.sha
 	$$(call pnr_stage,$(1),build/$(1),flow/10_views.tcl)
@@ -97,7 +99,7 @@ $(call view_files,$(1)) &: build/$(1)/10_views.sha
 views-$(1): $(call view_files,$(1))
 flow-$(1): views-$(1)
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 place: $(foreach level,$(PARTITIONS),place-$(level))
 flow: $(foreach level,$(LEVELS),flow-$(level))
@@ -126,7 +128,7 @@ FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).txt)
 
 $(FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),build/$(level)/$(FINAL_STAGE).odb) \
 		$(foreach level,$(PARTITIONS),$(call view_files,$(level))) \
-		flow/flat_timing.tcl $(FLOW_SHARED) constraints/isq_top.sdc
+		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl constraints/isq_top.sdc
 	@mkdir -p $(FLAT_DIR)
 	@for corner in $(FLAT_CORNERS); do echo flat timing at $$corner; \
 		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(FLAT_DIR),flow/flat_timing.tcl) > $(FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
@@ -142,7 +144,7 @@ check-flat: $(FLAT_SUMMARIES)
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: flow $(FLAT_SUMMARIES)
+handoff: flow
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF_DIR)/$$level; \
@@ -152,14 +154,13 @@ handoff: flow $(FLAT_SUMMARIES)
 		cp build/$$level/$(FINAL_STAGE)_pg.v $(HANDOFF_DIR)/$$level/$${level}_pg.v; \
 		cp constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
 	done
-	@for level in $(PARTITIONS); do \
+	@for level in $(LEVELS); do \
 		cp build/$$level/10_views_$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef; \
 		for corner in $(CORNERS); do \
 			cp build/$$level/10_views_$$corner.lib $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib; \
 			cp build/$$level/10_views_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
 		done; \
 	done
-	@for corner in $(FLAT_CORNERS); do cp $(FLAT_DIR)/isq_top_$$corner.spef $(HANDOFF_DIR)/isq_top/isq_top_$$corner.spef; done
 	@ls -R $(HANDOFF_DIR)
 
 # OWN CHECKS

@@ -120,34 +120,39 @@ Power
 -----
 
 * The supplies are ``VDD`` and ``VSS``, at 0.63 V for the SS corner.
-* The core's grid feeds the block at bump sites in rows over the whole strip, each rail on a 50 um
-  grid, which land on the block's top straps (M8 and M9). The sites are given in the Lunenburg-ISQ
-  design plan (section Power grid).
+* The core's grid feeds the block at bump sites in two columns over the whole strip, each rail on
+  a 50 um grid. Each bump lands on a 16 um pad over the block's M9 straps, which run in VSS-VDD
+  pairs under the columns. The sites are given in the Lunenburg-ISQ design plan (section Power
+  grid).
 * Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
   sources. The drop of the core's grid up to the sites is outside this figure.
-* Each of the eight SRAMs counts 1.5 mW. The block's power from the sustained workload is recorded
-  in the runs record once it is measured.
+* Each of the eight SRAMs counts 1.5 mW on top of what its Liberty view states. The block's power
+  in the sustained workload is 96.3 mW at TT, of which the SRAMs take 51.8 mW, so the figure is
+  high (run record First full pass).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout. The paths are given for the base
-revision. The final revision's views have the same names under ``build/isq_top_eco/final/``.
+``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, one folder
+for each level (``isq_top``, ``isq_bank``, ``isq_steer``). The top's timing views hold its own
+paths and treat the partitions as their views give them.
 
-=============  =================================================  ==================================
-view           path                                               contents
-=============  =================================================  ==================================
-GDS            ``build/isq_top/final/isq_top.gds``                the whole block, partitions and
-                                                                  SRAMs merged
-LEF            ``build/isq_top/final/isq_top.lef``                outline, pins and blockages
-Liberty        ``build/isq_top/final/isq_top_ss.lib``             SS, 0.63 V, 100 C
-Liberty        ``build/isq_top/final/isq_top_ff.lib``             FF
-netlist        ``build/isq_top/final/isq_top.v``                  the whole hierarchy
-SPEF           ``build/isq_top/final/isq_top.spef``               the top, with each partition's
-                                                                  own SPEF beside it
-SDC            ``build/isq_top/final/isq_top.sdc``                functional mode
-SDC            ``build/isq_top/final/isq_top_shift.sdc``          scan shift
-=============  =================================================  ==================================
+=========  ========================================  ==============================================
+view       path                                      contents
+=========  ========================================  ==============================================
+GDS        ``LEVEL/LEVEL.gds``                       the level's layout; the top's has the
+                                                     partitions merged, and the SRAMs, which the
+                                                     kit has no layout for, stay empty cells
+DEF        ``LEVEL/LEVEL.def``                       placement, routing and pins
+LEF        ``LEVEL/LEVEL.lef``                       outline, pins and blockages; supply pins cut
+                                                     at the pitch of the straps below
+Liberty    ``LEVEL/LEVEL_SS.lib``, ``_TT``, ``_FF``  one timing view a corner, each written with
+                                                     that corner alone
+netlist    ``LEVEL/LEVEL.v``, ``LEVEL_pg.v``         the level's netlist, without and with supplies
+SPEF       ``LEVEL/LEVEL_SS.spef``, ``_TT``,         the level's own parasitics
+           ``_FF``
+SDC        ``LEVEL/LEVEL.sdc``, ``LEVEL_shift.sdc``  functional mode and scan shift
+=========  ========================================  ==============================================
 
 Two revisions
 -------------

@@ -89,5 +89,5 @@ set scan_chains {clk {0 1 2 3} cfg_clk {4}}
 
 # REPAIR
 set setup_margin 0                  ;# slack aimed for in timing repair, ps
-set write_block_views 0             ;# nothing above the top
+set write_block_views 1             ;# chip integration reads the block as its abstract and views
 set buffer_ports 1                  ;# each top port has its own buffer

@@ -94,8 +94,8 @@ steer) and 17.1 ps of hold at FF.
 Sign-off of every level
 -----------------------
 
-The final run of ``make signoff SIGNOFF_FLAGS=--record`` (the top again after its abstracts'
-pins were cut) gave, from each run's summary:
+The final run of ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt every level from its
+synthesis, gave, from each run's summary:
 
 ::
 

@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# The base outline, which gives the bank 49% utilization on its base netlist, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5840.0

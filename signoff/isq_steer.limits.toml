@@ -10,7 +10,9 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeregfile_32x46 = 1.5    # each waiting-buffer SRAM
+# The SRAM's Liberty view already gives each instance about 5 mW in the workload, above the
+# 1.5 mW per SRAM that the IR target assumes, so nothing is added on top of it.
+macro_mw.fakeregfile_32x46 = 0.0
 
 # CLOCKS
 [[timing.clock]]
@@ -24,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# The base outline, which gives the partition 53% utilization on its base netlist, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9640.0

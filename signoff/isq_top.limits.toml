@@ -89,3 +89,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_uops_per_cycle"     # FIGURE uops_per_cycle from the sustained workload run
 min = 4.0
+
+# OUTLINE
+# The base strip, the partitions with channels of at most 12 um, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 46080.0

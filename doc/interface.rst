@@ -410,23 +410,112 @@ Final revision
 
 The final revision makes load-tag wakeups speculative for two cycles. ``ld_cancel`` in cycle t
 cancels the wakeups made by the load tags of cycle t-2 and every wakeup that followed from them
-through grants. These rules bind the final revision. The base revision has all of its pins, leaves
-``ld_cancel`` unread and drives every shadow output 0.
+through grants. The base revision has all of its pins, leaves ``ld_cancel`` unread and drives every
+shadow output 0. Everything above holds in both revisions, except where this section says
+otherwise.
 
-* Each woken source keeps a two-bit shadow that counts down the cycles until its load is known to
-  have hit. Grant tags, registered grant tags and dispatch-bus slots carry the shadows of their
-  sources (``gnt_shadow``, ``wake_shadow``, ``alloc_shadow``).
-* An entry that issues under a shadow stays allocated until the shadow closes, and is re-armed when
-  the cancel comes. Its bank reports the free when the shadow closes, so four entries can be freed
-  in one cycle (``free_count`` is three bits wide).
-* A granted micro-op whose shadow is cancelled before it reaches the issue staging register is
-  squashed inside the block: its ``iss_valid`` is never driven. Because the pipes would see the
-  cancel only after the micro-op, ``iss_shadow`` stays 0 in both revisions.
-* After a cancel, the load-store unit must send again every load tag of cycle t-2 that was valid,
-  hits included, because the cancel line does not say which of the two missed.
-* The steer partition keeps the recent shadowed load and grant tags, clears their scoreboard bits
-  on a cancel and returns their shadows with scoreboard reads, so that no micro-op reads a cancelled
-  tag as ready.
+Load shadows
+~~~~~~~~~~~~
+
+A load tag that is valid in cycle u opens load cycle u. The load is known to have hit at the end of
+cycle u+2 when ``ld_cancel`` is 0 in u+2, and to be cancelled when it is 1. A ready source rests on
+a set of open load cycles, its *shadow*. A source with an empty shadow is ready for good.
+
+* A source that a load tag of cycle c wakes rests on load cycle c.
+* A source that a grant tag wakes rests on the shadow that the grant carries (see below).
+* A completion tag carries no shadow.
+* A source takes the shadow of the wakeups that make it ready in one cycle, their union where
+  several match. Later wakeups of a ready source change nothing.
+* A source whose shadow holds a cancelled load cycle is *cancelled*: it is no longer ready. A
+  wakeup in the cycle in which it is cancelled makes it ready again, with that wakeup's shadow.
+
+After a cancel in cycle t, the load-store unit must send again every load tag of cycle t-2 that was
+valid, hits included, in cycle t+1 or later, because the cancel line does not say which of the two
+missed. A source cancelled by mistake, because it was ready from another wakeup as well, is woken
+again by that resend.
+
+Each two-bit shadow field below is a mask of load cycles relative to the cycle d in which it is
+driven. The grant fields (``gnt_shadow``, ``wake_shadow``) give bit 0 for load cycle d-1 and bit 1
+for load cycle d-2. The delayed fields (``alloc_shadow`` and the bank's ``iss_shadow``) give bit 0
+for load cycle d-2 and bit 1 for load cycle d-3.
+
+Bank
+~~~~
+
+The bank registers ``ld_cancel``. In cycle c the registered cancel (``ld_cancel`` of c-1) cancels
+load cycle c-3, and the bank applies it in that cycle:
+
+* **Wakeup.** A source woken in cycle c rests, from c+1, on load cycle c for a load-tag match, on
+  the cycles of ``gnt_shadow`` for a match with its own bank's grant, and on load cycle c-2 when
+  bit 1 of a matching ``wake_shadow`` slot is set (bit 0 is always 0).
+* **Cancel.** A source cancelled in cycle c does not count as ready for the request in c, and is
+  cleared at the end of c unless a wakeup of c matches it. A source whose shadow holds load cycle
+  c-3 when the registered cancel is 0 drops that cycle from its shadow at the end of c.
+* **Select.** An entry requests its port when both sources are ready, neither is cancelled, and
+  the entry has not issued.
+* **Grant shadow.** ``gnt_shadow[2p+1:2p]`` is the union of the granted entry's source shadows,
+  which lie in load cycles c-1 and c-2 for a grant in cycle c.
+* **Issue under a shadow.** A granted entry with an empty grant shadow is freed at the end of the
+  grant cycle, as at base. Otherwise it is marked issued and stays allocated. It is freed at the end
+  of the first cycle at whose end both of its sources have empty shadows, and re-armed when one of
+  them is cancelled: it loses its issued mark, the cancelled source is cleared, and it requests
+  again once both sources are ready.
+* **Entry write.** A dispatch-bus source that ``alloc_ready`` gives as ready is written ready with
+  the shadow of ``alloc_shadow``, unless bit 1 of that field names the cancelled load cycle c-3.
+  Such a source, and every source that is not ready from the bus, is matched against the tags of
+  the write cycle as in Wakeup and against the registered tags of the cycle before, and takes the
+  shadow of its matches. A registered load tag of cycle c-1 gives load cycle c-1. A registered
+  grant tag of c-1 whose bit 1 names load cycle c-3 is ignored when the registered cancel is 1,
+  and carries no shadow otherwise.
+* **Payload read and issue.** ``iss_valid`` is registered at the grant as at base, and
+  ``iss_shadow[2p+1:2p]`` gives the grant's shadow in the delayed form of the payload-read cycle
+  d: bit 0 for load cycle d-2, bit 1 for load cycle d-3.
+* **Frees.** ``free_count`` gives the number of entries freed at the end of the previous cycle,
+  grants without a shadow and issued entries whose shadows closed together. It can reach six.
+
+An entry granted in cycle c under a shadow is therefore held until the end of c+1 when it rests on
+load cycle c-2 only, and until the end of c+2 when it rests on load cycle c-1.
+
+Top level
+~~~~~~~~~
+
+* **Cross-bank wakeup register.** At the end of cycle c the top drops a grant whose bit 1 of
+  ``gnt_shadow`` (load cycle c-2) is set while ``ld_cancel`` is 1. It drives the others in c+1
+  with ``wake_shadow`` bit 1 set from ``gnt_shadow`` bit 0 and bit 0 at 0.
+* **Issue staging.** At the end of cycle d the top drops an issue whose ``iss_shadow`` bit 0 is set
+  while ``ld_cancel`` is 1, or whose bit 1 is set while ``ld_cancel`` of d-1 was 1. A granted
+  micro-op whose shadow is cancelled before it reaches the issue staging register is squashed
+  inside the block, so its ``iss_valid`` is never driven, and it issues once after its entry is
+  re-armed and granted again. Every micro-op that reaches an issue port rests on no open load, so
+  ``iss_shadow`` stays 0 in both revisions, and each dispatched micro-op still appears on an issue
+  port exactly once.
+* **Credits** add ``free_count`` as at base, up to six a cycle.
+
+Steer partition
+~~~~~~~~~~~~~~~
+
+The steer registers ``ld_cancel`` with its other wakeup inputs, so in cycle c it sees the cancel of
+c-1, which cancels load cycle c-3, and the load tags of c-1.
+
+* **Registered grant tags.** A registered grant tag seen in cycle c whose ``wake_shadow`` bit 1 is
+  set rests on load cycle c-3. It is ignored, for the snoops and the scoreboard alike, when the
+  cancel seen in c is 1, and carries no shadow otherwise.
+* **Held ready bits.** Every ready bit held in the steer (stage 1, stage 2, the release register
+  and the head window) keeps its shadow and follows the rules of Load shadows. A source that a
+  registered load tag seen in cycle c wakes rests on load cycle c-1. A source cancelled in cycle c
+  is not ready for steering or release in c and is cleared at the end of c, unless a wakeup seen in
+  c matches it.
+* **Scoreboard.** The steer keeps the registered load tags of the last two cycles. At the end of
+  cycle c, when the cancel seen in c is 1, it clears the scoreboard bits of the load tags seen in
+  c-2, and this clear wins over every set of the same cycle. A scoreboard read in cycle c that
+  finds a bit set gives a source resting on load cycle c-2 when the tag is among the load tags seen
+  in c-1, and on load cycle c-3 when it is among those seen in c-2, which makes it cancelled when
+  the cancel seen in c is 1.
+* **Dispatch bus.** ``alloc_ready`` gives a source as ready when it is ready and not cancelled in
+  the steering cycle, and ``alloc_shadow`` gives its shadow, now in load cycles d-2 and d-3 of the
+  bus cycle d. A micro-op with two unready sources goes to the waiting buffer as at base. The
+  shadow bits of a buffer word are written from stage 2 and are 0, since both sources are unready
+  there.
 
 Partition ports
 ---------------

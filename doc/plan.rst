@@ -450,8 +450,23 @@ Core clock
 with matched branches into the channels that feed each partition's clock pin (west edge, middle)
 and the top's registers. Each partition builds its own tree, and its insertion delay is passed to
 the top, which balances its branches against it so that core-clock skew across the hierarchy stays
-within 100 ps. The skew is measured by flat timing of the whole strip. ``cfg_clk`` has its own small
-tree in the south channel.
+within 100 ps. ``cfg_clk`` has its own small tree in the south channel.
+
+The skew target covers the sinks of ``clk`` at every level, which are the clock pins of the
+registers and the SRAMs. It is measured by flat timing of the whole strip on the propagated tree,
+at SS and at FF, in two figures:
+
+* the spread, the largest less the smallest arrival at those pins, taken for the early and the
+  late arrivals apart;
+* the launch-capture pair figure, the latest late arrival less the earliest early arrival. Every
+  register-to-register path has a smaller skew than this, since the common part of the tree is
+  given no credit.
+
+A clock gate is not a sink. It sits at the root of the subtree that it gates, so its clock pin is
+earlier than the registers below it by the depth of that subtree, and its enable path is held by
+the clock-gating setup and hold check in the slack. The flat-timing report still gives the pair
+figure that counts the gates' clock pins as capture points (``report_clock_skew``), marked as not
+held to the target.
 
 Power grid
 ~~~~~~~~~~

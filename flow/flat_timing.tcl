@@ -236,11 +236,19 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
         [dict get $summary skew_spread_late_ps])}]]
     dict set summary clk_register_pins [llength $all]
 
-    # CLOCK SKEW ON PATHS
-    # report_clock_skew takes, over the register pairs that share a path, the largest launch
-    # latency less capture latency, late against early at setup and early against late at
-    # hold, with CRPR and the clock uncertainty added. The uncertainty is a margin, not skew, so
-    # the figure is kept without it.
+    # REGISTER PAIR SKEW
+    # The skew target covers the sinks of clk, which are the register and SRAM clock pins. Any
+    # launch-capture pair of them differs by at most the latest late arrival less the earliest
+    # early arrival, with no credit for the common path, at setup and at hold alike.
+    set latest [tcl::mathfunc::max {*}[lmap entry $all {lindex $entry 2}]]
+    set earliest [tcl::mathfunc::min {*}[lmap entry $all {lindex $entry 1}]]
+    dict set summary skew_pair_register_ps [format %.1f [expr {$latest - $earliest}]]
+
+    # CLOCK-GATE PAIRS
+    # report_clock_skew also counts a clock gate's clock pin as a capture point of its enable
+    # path. The gate sits at the root of its subtree, so that pin is earlier than the registers
+    # below it by the depth of the subtree. Its enable is held by the clock-gating check in the
+    # slack, so these figures are reported and not held to the skew target.
     with_output_to_variable latency {report_clock_latency -clock clk -digits 2}
     puts $report "\nCLK LATENCY\n$latency"
     foreach side {setup hold} {
@@ -256,7 +264,7 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
             }
         }
         set pair [expr {[dict get $terms "$side skew"] - [dict get $terms {clock uncertainty}]}]
-        dict set summary skew_pair_${side}_ps [format %.1f [expr {abs($pair)}]]
+        dict set summary skew_gate_pair_${side}_ps [format %.1f [expr {abs($pair)}]]
     }
 
     # SUMMARY

@@ -11,7 +11,7 @@ THREADS=${THREADS:-4}
 TIME_LIMIT_S=${RESET_X_TIME_LIMIT_S:-900}
 CELLS=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 ICG_MODEL=$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v
-OUT=build/own_checks/reset_x
+OUT=${OWN_CHECKS_DIR:-build/own_checks}/reset_x
 
 fail() {
     echo "RESET_X FAIL $level $source: $*"

@@ -37,7 +37,7 @@ command -v "$POPPY" >/dev/null || fail "simulator $POPPY not found"
 for file in "${source[$level]}" $SRAM_MODEL tests/scan/scan_flush_tb.sv; do
     [[ -f $file ]] || fail "missing file $file"
 done
-out=build/own_checks/scan/$level
+out=${OWN_CHECKS_DIR:-build/own_checks}/scan/$level
 rm -rf "$out" && mkdir -p "$out"
 
 # CHAINS

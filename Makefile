@@ -217,12 +217,154 @@ early-$(1): synth-$(1) $$(EARLY_NEEDS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-.NOTPARALLEL: signoff
-signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+# FINAL REVISION
+# The final revision is an ECO on the frozen base. The patches in eco/ are applied to a copy of
+# the sources, whose model then writes the final vectors. Each level is synthesized from the
+# patched RTL into build/final/LEVEL and laid out on its base floorplan database: the first
+# stage takes outline, rows, pins, taps, grid and macro places from the base, and the later
+# stages are the base's own scripts. The final top reads the final partitions' views.
+FINAL_DIR     := build/final
+FINAL_SRC     := $(FINAL_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_TREES     := rtl model tb tests
+FINAL_TARGETS := isq_bank=53 isq_steer=0 isq_top=0
+
+$(FINAL_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f | sort),final sources)
+
+$(FINAL_SRC)/applied: $(FINAL_SRC)/inputs.sha
+	@echo final sources from $(ECO_PATCHES)
+	@rm -rf $(FINAL_SRC)/rtl $(FINAL_SRC)/model $(FINAL_SRC)/tb $(FINAL_SRC)/tests
+	@cp -r $(ECO_TREES) $(FINAL_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(FINAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(FINAL_SRC) && python3 model/gen_vectors.py --out tests/cases > vectors.log
+	@touch $@
+
+.PHONY: final-src
+final-src: $(FINAL_SRC)/applied
+
+define final_synth_rules
+$(FINAL_DIR)/$(1)/synth/inputs.sha: $(FINAL_SRC)/applied FORCE
+	$$(call stamp,$$@,$$(call design_files,$(1)_final) constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
+
+$(FINAL_DIR)/$(1)/synth/$(1).v: $(FINAL_DIR)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),$(FINAL_DIR)/$(1),$$(call design_files,$(1)_final),$$(BLACKBOXES_$(1)))
+	@cat $(FINAL_DIR)/$(1)/synth/counts.txt
+
+.PHONY: synth-$(1)-final
+synth-$(1)-final: $(FINAL_DIR)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_synth_rules,$(level))))
+
+final_view_files = $(FINAL_DIR)/$(1)/10_views_$(1).lef $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(1)/10_views_$(corner).lib)
+FINAL_NEEDS_isq_top := $(foreach level,$(PARTITIONS),views-$(level)-final)
+FINAL_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call final_view_files,$(level)) $(FINAL_DIR)/$(level)/$(FINAL_STAGE).gds)
+
+# $(call final_stage_rules,level,stage,previous file,script)
+define final_stage_rules
+$(FINAL_DIR)/$(1)/$(2).sha: $(3) $(FINAL_NEEDS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $(FINAL_FILES_$(1)) $(4) $$(FLOW_SHARED) flow/eco/merge_def.py flow/$(1).cfg.tcl constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) final $(2) $$(PNR_SETTINGS))
+
+$(FINAL_DIR)/$(1)/$(2).odb: $(FINAL_DIR)/$(1)/$(2).sha
+	$$(call pnr_stage,$(1),$(FINAL_DIR)/$(1),$(4))
+
+.PHONY: $(2)-$(1)-final
+$(2)-$(1)-final: $(FINAL_DIR)/$(1)/$(2).odb
+endef
+
+define final_flow_rules
+$(FINAL_DIR)/$(1)/1_floorplan.odb: export BASE_DIR := build/$(1)
+$$(eval $$(call final_stage_rules,$(1),1_floorplan,$(FINAL_DIR)/$(1)/synth/$(1).v build/$(1)/1_floorplan.odb,flow/eco/1_floorplan.tcl))
+previous := $(FINAL_DIR)/$(1)/1_floorplan.odb
+$(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$$(eval $$(call final_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(FINAL_DIR)/$(1)/$(stage).odb))
+
+$(FINAL_DIR)/$(1)/10_views.sha: $(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb FORCE
+	$$(call stamp,$$@,$(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) flow/$(1).cfg.tcl constraints/$(1).sdc,$(1) final 10_views $(CORNERS) $$(PNR_SETTINGS))
+
+$(call final_view_files,$(1)) &: $(FINAL_DIR)/$(1)/10_views.sha
+	$$(call pnr_stage,$(1),$(FINAL_DIR)/$(1),flow/10_views.tcl)
+
+.PHONY: floorplan-$(1)-final place-$(1)-final flow-$(1)-final views-$(1)-final picture-$(1)-final
+floorplan-$(1)-final: $(FINAL_DIR)/$(1)/1_floorplan.odb
+place-$(1)-final: $(FINAL_DIR)/$(1)/$(PLACED_STAGE).odb
+views-$(1)-final: $(call final_view_files,$(1))
+flow-$(1)-final: $(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb views-$(1)-final
+
+picture-$(1)-final: $(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb
+	DESIGN=$(1) BUILD_DIR=$(FINAL_DIR)/$(1) STAGE=$(FINAL_STAGE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > $(FINAL_DIR)/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_flow_rules,$(level))))
+
+.PHONY: flow-final
+flow-final: $(foreach level,$(LEVELS),flow-$(level)-final)
+
+# Final flat timing, read from the final levels in the same way.
+FINAL_FLAT_DIR       := $(FINAL_DIR)/flat
+FINAL_FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FINAL_FLAT_DIR)/$(corner).txt)
+
+$(FINAL_FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),$(FINAL_DIR)/$(level)/$(FINAL_STAGE).odb) \
+		$(foreach level,$(PARTITIONS),$(call final_view_files,$(level))) \
+		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl constraints/isq_top.sdc
+	@mkdir -p $(FINAL_FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do echo final flat timing at $$corner; \
+		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(FINAL_FLAT_DIR),flow/flat_timing.tcl) > $(FINAL_FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
+		{ tail -30 $(FINAL_FLAT_DIR)/flat_timing_$$corner.log; exit 1; }; done
+
+# Own checks of the final layouts. The floorplan check also holds outline, rows, pins, taps,
+# SRAM and partition places and the supply grid to the base's, at placement and when finished.
+final_target = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FINAL_TARGETS)))
+
+.PHONY: check-flat-final check-slvt-final
+check-flat-final: $(FINAL_FLAT_SUMMARIES)
+	python3 flow/check_flat.py $(FINAL_FLAT_DIR)
+
+check-slvt-final: flow-final
+	python3 flow/check_slvt.py $(foreach level,$(LEVELS),$(level)=$(FINAL_DIR)/$(level)/$(FINAL_STAGE).def)
+
+define final_check_rules
+.PHONY: check-floorplan-$(1)-final check-reset-$(1)-final check-scan-$(1)-final
+check-floorplan-$(1)-final: place-$(1)-final
+	python3 flow/check_floorplan.py $(1) $(FINAL_DIR)/$(1)/$(PLACED_STAGE).def --target $(call final_target,$(1)) --base build/$(1)
+
+check-reset-$(1)-final: $(foreach level,$(LEVELS),synth-$(level)-final)
+	OWN_CHECKS_DIR=$(FINAL_DIR)/own_checks bash tools/reset_x.sh $(1) netlist \
+		$(foreach level,$(LEVELS),$(level)=$(FINAL_DIR)/$(level)/synth/$(level).v)
+
+check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)
+	OWN_CHECKS_DIR=$(FINAL_DIR)/own_checks bash tools/scan_flush.sh $(1) \
+		$(foreach level,$(LEVELS),$(level)=$(FINAL_DIR)/$(level)/$(FINAL_STAGE).def)
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_check_rules,$(level))))
+
+FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
+
+# Final sign-off, bench and early check, each with its own configuration.
+define final_signoff_rules
+.PHONY: signoff-$(1)-final bench-$(1)-final early-$(1)-final
+signoff-$(1)-final: flow-$(1)-final flow-$(1) $(if $(filter isq_top,$(1)),$(foreach level,$(PARTITIONS),signoff-$(level)-final))
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1)_final.toml --out $(SIGNOFF_OUT)/$(1)_final $(SIGNOFF_FLAGS)
+
+bench-$(1)-final: final-src
+	signoff run signoff/$(1)_final.toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-final-bench
+
+early-$(1)-final: synth-$(1)-final $(if $(filter isq_bank,$(1)),place-isq_bank-final)
+	signoff run signoff/$(1)_final.toml --early $(if $(filter isq_bank,$(1)),$(FINAL_DIR)/isq_bank/$(PLACED_STAGE).def,$(FINAL_DIR)/$(1)/synth/$(1).v) --out $(EARLY_OUT)/$(1)-final-early
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_signoff_rules,$(level))))
+
+.NOTPARALLEL: signoff-final
+signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) $(FINAL_OWN_CHECKS)
+
+# Both revisions, the base first.
+.NOTPARALLEL: signoff signoff-base
+signoff-base: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+signoff: signoff-base signoff-final
 
 # CI
 ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs)
+	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs final)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import os
 import re
 import subprocess
@@ -105,7 +106,7 @@ def tcl_list(text):
 SETTING_NAMES = [
     "die_width", "utilization_target", "routing_layers", "macro_halo", "sram_master",
     "hold_room_width", "hold_room_density", "partition_stack", "scan_chains",
-    "supply_pin_layer", "macro_lef_files", "channel_max", "straps",
+    "supply_pin_layer", "macro_lef_files", "channel_max", "straps", "tap_cell",
 ]
 
 
@@ -180,7 +181,7 @@ SKIPPED_SECTIONS = {"VIAS", "SPECIALNETS", "PROPERTYDEFINITIONS", "NONDEFAULTRUL
 HEADER = re.compile(r"^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS DISTANCE MICRONS|TRACKS|GCELLGRID)\b")
 COMPONENT = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)$")
 UNPLACED = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ UNPLACED)?$")
-NET = re.compile(r"^- (\S+)((?: \( \S+ \S+ \))*)(?: \+ USE \w+)?(?: \+ ROUTED .*)?$")
+NET = re.compile(r"^- (\S+)((?: \( \S+ \S+ \))*)(?: \+ USE \w+)?(?: \+ NONDEFAULTRULE \S+)?(?: \+ ROUTED .*)?$")
 PIN = re.compile(r"^- (\S+) \+ NET (\S+)(?: \+ SPECIAL)? \+ DIRECTION (\w+) \+ USE (\w+)(.*)$")
 PIN_PORT = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PIN_PLACE = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -279,6 +280,20 @@ def read_def(path):
     if not layout.get("complete") or "die" not in layout:
         raise Miss(f"{path} is cut short")
     return layout
+
+
+def special_nets(path):
+    # The supply nets' statements, with their wiring, as written.
+    statements = []
+    inside = False
+    for statement in def_statements(path):
+        if statement.startswith("SPECIALNETS "):
+            inside = True
+        elif statement.startswith("END SPECIALNETS"):
+            return statements
+        elif inside:
+            statements.append(statement)
+    raise Miss(f"{path}: no SPECIALNETS section")
 
 
 # MEASURES
@@ -667,15 +682,62 @@ def check_chains(design, layout, masters, settings):
         passed(f"scan chains: {len(clock_of_chain)} from scan_in to scan_out, flops by clock {text}")
 
 
+# FROZEN FLOORPLAN
+# A revision laid out on the base floorplan keeps its outline, rows, pins, taps, SRAM and
+# partition places and supply grid, stage for stage.
+def check_frozen(path, base_path, masters, tap_cell):
+    layout = read_def(path)
+    base = read_def(base_path)
+    for item, ours, theirs in (("outline", layout["die"], base["die"]),
+                               ("rows", sorted(layout["rows"]), sorted(base["rows"]))):
+        if ours != theirs:
+            fail(f"{item} differs from the base {base_path}")
+        else:
+            passed(f"{item} equal to the base")
+    def pin_place(pin):
+        return pin and (pin["direction"], pin["use"], sorted(pin["shapes"]))
+
+    moved = [name for name, pin in base["pins"].items() if pin_place(layout["pins"].get(name)) != pin_place(pin)]
+    moved += [name for name in layout["pins"] if name not in base["pins"]]
+    if moved:
+        fail(f"{len(moved)} pins differ from the base, first {moved[:5]}")
+    else:
+        passed(f"{len(base['pins'])} pins equal to the base")
+
+    def fixed(components, keep):
+        return {name: value for name, value in components.items() if keep(value[0])}
+
+    for item, keep in (("SRAMs and partitions", lambda master: masters.get(master, {}).get("class", "").startswith("BLOCK")),
+                       ("taps", lambda master: master == tap_cell)):
+        ours = fixed(layout["components"], keep)
+        theirs = fixed(base["components"], keep)
+        if not theirs and item == "taps":
+            fail(f"no taps in the base {base_path}")
+        elif ours != theirs:
+            differ = sorted(set(ours.items()) ^ set(theirs.items()))
+            fail(f"{item} differ from the base, first {differ[:3]}")
+        elif theirs:
+            passed(f"{len(theirs)} {item} in the base places")
+        else:
+            passed(f"no {item} at this level")
+    if special_nets(path) != special_nets(base_path):
+        fail("supply grid differs from the base")
+    else:
+        passed("supply grid equal to the base")
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
-        print("usage: check_floorplan.py DESIGN [PLACED.odb|PLACED.def]")
-        return 2
-    design = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("placed", nargs="?", help="placed DEF, by default the level's own")
+    parser.add_argument("--target", type=float, help="utilization target in percent, in place of the settings'")
+    parser.add_argument("--base", help="the base revision's build folder, whose floorplan this layout keeps")
+    args = parser.parse_args()
+    design = args.design
     if design not in PIN_SIDES:
         print(f"FAIL  unknown level {design}")
         return 1
-    placed_path = Path(sys.argv[2]) if len(sys.argv) == 3 else Path("build") / design / "4_scan_stitch.def"
+    placed_path = Path(args.placed) if args.placed else Path("build") / design / "4_scan_stitch.def"
     placed_path = placed_path.with_suffix(".def")
     build_dir = placed_path.parent
     try:
@@ -689,6 +751,8 @@ def main():
         floorplan = read_def(build_dir / "2_scan_swap.def")
         if design == "isq_top":
             placed["bank_height"] = round(masters["isq_bank"]["size"][1] * placed["dbu"])
+        if args.target is not None:
+            settings["utilization_target"] = str(args.target)
         check_utilization(design, floorplan, placed, masters, settings)
         check_channels(placed, masters, settings)
         check_pins(design, placed, settings)
@@ -696,6 +760,10 @@ def main():
         check_partitions(placed, masters, settings)
         check_chains(design, placed, masters, settings)
         check_layers(design, settings)
+        if args.base:
+            for path in (placed_path, build_dir / "9_finish.def"):
+                if path.is_file() or path == placed_path:
+                    check_frozen(path, Path(args.base) / path.name, masters, settings.get("tap_cell", "TAPCELL_ASAP7_75t_R"))
     except (Miss, OSError, ValueError, KeyError, IndexError, subprocess.SubprocessError) as error:
         fail(f"{type(error).__name__}: {error}")
     if failures:

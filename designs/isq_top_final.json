@@ -1,0 +1,100 @@
+{
+  "top": "isq_top",
+  "files": [
+    "build/final/src/rtl/isq_pkg.sv",
+    "build/final/src/rtl/isq_bank.sv",
+    "build/final/src/rtl/isq_bank_age.sv",
+    "build/final/src/rtl/isq_bank_alloc.sv",
+    "build/final/src/rtl/isq_bank_entry.sv",
+    "build/final/src/rtl/isq_bank_match.sv",
+    "build/final/src/rtl/isq_scoreboard.sv",
+    "build/final/src/rtl/isq_steer.sv",
+    "build/final/src/rtl/isq_steer_match.sv",
+    "build/final/src/rtl/isq_steer_place.sv",
+    "build/final/src/rtl/isq_steer_ptable.sv",
+    "build/final/src/rtl/isq_wbuf.sv",
+    "build/final/src/rtl/isq_wbuf_ram.sv",
+    "build/final/src/rtl/isq_regport_cfg.sv",
+    "build/final/src/rtl/isq_regport_core.sv",
+    "build/final/src/rtl/isq_sync.sv",
+    "build/final/src/rtl/isq_top.sv",
+    "build/final/src/rtl/isq_top_credit.sv",
+    "build/final/src/rtl/isq_top_issue.sv",
+    "build/final/src/rtl/isq_top_wake.sv",
+    "build/final/src/rtl/isq_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "isq_tb",
+    "files": [
+      "build/final/src/tb/isq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "build/final/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=crossbank",
+      "+test=inflight",
+      "+test=wbuf",
+      "+test=banks",
+      "+test=disable",
+      "+test=core_reset",
+      "+test=regport",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/final/src/model/isq_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "isq_bank",
+    "isq_steer"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/isq_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

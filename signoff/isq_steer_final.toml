@@ -1,0 +1,112 @@
+include = "signoff/isq_steer.limits.toml"
+design = "designs/isq_steer_final.json"
+
+[files]
+synth = "build/final/isq_steer/synth/isq_steer.v"
+def = "build/final/isq_steer/9_finish.def"
+gds = "build/final/isq_steer/9_finish.gds"
+
+# FROZEN FLOORPLAN
+# The final revision is laid out on the base floorplan, so its pins and outline are the base's.
+[frozen]
+start = "build/isq_steer/9_finish.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision keeps the base revision's outline and pins, as chip integration placed them"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/isq_steer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isq_steer_shift.sdc"]
+
+# MACROS
+# The platform's model of this SRAM has the wrong ports, so the project's own model stands in.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+# Every pin of the final revision exists at base. The load-shadow inputs and the cancel line are
+# unread, and the shadow outputs are tied low, until the final revision's load-hit wakeup.
+[[allow]]
+what = "unread_input"
+names = ["wake_shadow", "ld_cancel"]
+reason = "load-shadow inputs and ld_cancel, read only by the final revision's speculative wakeup"
+
+[[allow]]
+what = "constant_output"
+names = ["alloc_shadow"]
+reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived in the partition's constraints from the plan's wire and logic estimates.
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+output_ns = [0.0, 0.881]
+
+[[timing.port]]
+name = "wake_*"
+modes = ["func"]
+input_ns = [0.0, 0.830]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.855]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.745]
+
+[[timing.port]]
+name = "credit"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.831]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -454,19 +454,22 @@ load cycle c-3, and the bank applies it in that cycle:
 * **Select.** An entry requests its port when both sources are ready, neither is cancelled, and
   the entry has not issued.
 * **Grant shadow.** ``gnt_shadow[2p+1:2p]`` is the union of the granted entry's source shadows,
-  which lie in load cycles c-1 and c-2 for a grant in cycle c.
+  which lie in load cycles c-1 and c-2 for a grant in cycle c. It is driven for every grant of port
+  p, also one that ``gnt_valid`` does not broadcast, and is read only with ``gnt_valid``.
 * **Issue under a shadow.** A granted entry with an empty grant shadow is freed at the end of the
   grant cycle, as at base. Otherwise it is marked issued and stays allocated. It is freed at the end
   of the first cycle at whose end both of its sources have empty shadows, and re-armed when one of
   them is cancelled: it loses its issued mark, the cancelled source is cleared, and it requests
-  again once both sources are ready.
+  again once both sources are ready. The re-arm wins over a shadow closing in the same cycle, and a
+  wakeup in the cancel cycle makes the cancelled source ready again as in Load shadows but does not
+  keep the entry issued, because the top squashes the issue on the same cancel.
 * **Entry write.** A dispatch-bus source that ``alloc_ready`` gives as ready is written ready with
   the shadow of ``alloc_shadow``, unless bit 1 of that field names the cancelled load cycle c-3.
   Such a source, and every source that is not ready from the bus, is matched against the tags of
   the write cycle as in Wakeup and against the registered tags of the cycle before, and takes the
   shadow of its matches. A registered load tag of cycle c-1 gives load cycle c-1. A registered
-  grant tag of c-1 whose bit 1 names load cycle c-3 is ignored when the registered cancel is 1,
-  and carries no shadow otherwise.
+  grant tag of c-1 (any of the eight slots) whose bit 1 names load cycle c-3 is ignored when the
+  registered cancel is 1, and carries no shadow otherwise.
 * **Payload read and issue.** ``iss_valid`` is registered at the grant as at base, and
   ``iss_shadow[2p+1:2p]`` gives the grant's shadow in the delayed form of the payload-read cycle
   d: bit 0 for load cycle d-2, bit 1 for load cycle d-3.

@@ -503,8 +503,11 @@ c-1, which cancels load cycle c-3, and the load tags of c-1.
 * **Registered grant tags.** A registered grant tag seen in cycle c whose ``wake_shadow`` bit 1 is
   set rests on load cycle c-3. It is ignored, for the snoops and the scoreboard alike, when the
   cancel seen in c is 1, and carries no shadow otherwise.
-* **Held ready bits.** Every ready bit held in the steer (stage 1, stage 2, the release register
-  and the head window) keeps its shadow and follows the rules of Load shadows. A source that a
+* **Stage 1** reads the scoreboard again in every cycle that a group spends there. A source is
+  ready when the read gives it ready or a wakeup seen in that cycle matches it, and rests on the
+  union of the read's shadow and the wakeup's.
+* **Held ready bits.** Every ready bit held in the steer (stage 2, the release register and the
+  head window) keeps its shadow and follows the rules of Load shadows. A source that a
   registered load tag seen in cycle c wakes rests on load cycle c-1. A source cancelled in cycle c
   is not ready for steering or release in c and is cleared at the end of c, unless a wakeup seen in
   c matches it.

@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/$design.sdc
+set sdc_file constraints/$design.sdc
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the registers' mean clock arrival, so the clock tree must earn the
 # ports no time. A zero latency puts ports and registers on one edge.

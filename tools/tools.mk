@@ -27,7 +27,7 @@ SYNTH_SETTINGS = $(shell $(GATESYN) --version) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $
 
 # $(call synthesize,design,build dir,rtl files,black boxes)
 synthesize = @echo synthesis of $(1); mkdir -p $(2)/synth && \
-	DESIGN=$(1) BUILD_DIR=$(2) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	DESIGN=$(1) BUILD_DIR=$(2) $(STAGE_ENV) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" \
 	SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LEAK_PRICE=$(LEAK_PRICE) \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(2)/synth/synth.log 2>&1 || { tail -30 $(2)/synth/synth.log; false; } && \
@@ -40,11 +40,13 @@ synthesize = @echo synthesis of $(1); mkdir -p $(2)/synth && \
 PNR_DESIGN_TCL := set_signoff_parts -noise_cures 0
 PNR_SETTINGS    = $(shell $(PNR) -version) $(PNR_DESIGN_TCL)
 
+# STAGE_ENV holds settings that a stage's target gives, such as another constraints file.
+
 # $(call pnr_command,design,build dir,script): the command line alone
-pnr_command = DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3)
+pnr_command = DESIGN=$(1) BUILD_DIR=$(2) $(STAGE_ENV) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3)
 
 # $(call pnr_stage,design,build dir,stage script)
-pnr_stage = @echo $(notdir $(basename $(3))) of $(1); DESIGN=$(1) BUILD_DIR=$(2) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3) > $(2)/$(notdir $(basename $(3))).log 2>&1 || { tail -30 $(2)/$(notdir $(basename $(3))).log; false; }
+pnr_stage = @echo $(notdir $(basename $(3))) of $(1); DESIGN=$(1) BUILD_DIR=$(2) $(STAGE_ENV) NUM_THREADS=$(THREADS) PNR_DESIGN_TCL="$(PNR_DESIGN_TCL)" $(PNR) -threads $(THREADS) -exit $(3) > $(2)/$(notdir $(basename $(3))).log 2>&1 || { tail -30 $(2)/$(notdir $(basename $(3))).log; false; }
 
 # EQUIVALENCE
 EQ_TEMPLATE := tools/eqcheck_job.yaml

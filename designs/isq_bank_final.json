@@ -50,18 +50,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=chains",
-      "+test=crossbank",
-      "+test=inflight",
-      "+test=wbuf",
-      "+test=banks",
-      "+test=disable",
-      "+test=core_reset",
-      "+test=regport",
-      "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +cases=build/final/src/tests/cases/",
+      "+test=chains,crossbank +cases=build/final/src/tests/cases/",
+      "+test=inflight +cases=build/final/src/tests/cases/",
+      "+test=wbuf +cases=build/final/src/tests/cases/",
+      "+test=banks +cases=build/final/src/tests/cases/",
+      "+test=disable +cases=build/final/src/tests/cases/",
+      "+test=core_reset +cases=build/final/src/tests/cases/",
+      "+test=regport +cases=build/final/src/tests/cases/",
+      "+test=resets +cases=build/final/src/tests/cases/",
+      "+test=random +seed=1 +cases=build/final/src/tests/cases/",
+      "+test=random +seed=2 +cases=build/final/src/tests/cases/",
+      "+test=cancel +cases=build/final/src/tests/cases/"
     ],
     "instance": "dut.u_bank0"
   },
@@ -72,7 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/isq_bank.sdc"
+      "build/final/src/constraints/isq_bank.sdc"
     ]
   },
   "goal": {

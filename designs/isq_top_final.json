@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=chains",
-      "+test=crossbank",
-      "+test=inflight",
-      "+test=wbuf",
-      "+test=banks",
-      "+test=disable",
-      "+test=core_reset",
-      "+test=regport",
-      "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +cases=build/final/src/tests/cases/",
+      "+test=chains,crossbank +cases=build/final/src/tests/cases/",
+      "+test=inflight +cases=build/final/src/tests/cases/",
+      "+test=wbuf +cases=build/final/src/tests/cases/",
+      "+test=banks +cases=build/final/src/tests/cases/",
+      "+test=disable +cases=build/final/src/tests/cases/",
+      "+test=core_reset +cases=build/final/src/tests/cases/",
+      "+test=regport +cases=build/final/src/tests/cases/",
+      "+test=resets +cases=build/final/src/tests/cases/",
+      "+test=random +seed=1 +cases=build/final/src/tests/cases/",
+      "+test=random +seed=2 +cases=build/final/src/tests/cases/",
+      "+test=cancel +cases=build/final/src/tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",
@@ -86,7 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/isq_top.sdc"
+      "build/final/src/constraints/isq_top.sdc"
     ]
   },
   "goal": {

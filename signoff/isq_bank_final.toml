@@ -16,11 +16,11 @@ reason = "the final revision keeps the base revision's outline and pins, as chip
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/isq_bank.sdc"]
+sdc = ["build/final/src/constraints/isq_bank.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/isq_bank_shift.sdc"]
+sdc = ["build/final/src/constraints/isq_bank_shift.sdc"]
 
 # Every pin of the final revision exists at base. The load-shadow inputs and the cancel line are
 # unread, and the shadow outputs are tied low, until the final revision's load-hit wakeup.
@@ -58,10 +58,12 @@ name = "wake_*"
 modes = ["func"]
 input_ns = [0.0, 0.520]
 
+# The load tags' budget is 30 ps shorter than the base's: flat timing of the routed base strip
+# gave them 111.8 ps to spare at the comparators.
 [[timing.port]]
 name = "ld_*"
 modes = ["func"]
-input_ns = [0.0, 0.810]
+input_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = "cpl_*"

@@ -17,11 +17,11 @@ reason = "the final revision keeps the base revision's outline and pins, as chip
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/isq_top.sdc"]
+sdc = ["build/final/src/constraints/isq_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/isq_top_shift.sdc"]
+sdc = ["build/final/src/constraints/isq_top_shift.sdc"]
 
 # MACROS
 # The platform's model of this SRAM has the wrong ports, so the project's own model stands in.

@@ -13,10 +13,10 @@ all: synth
 # CONTENT STAMPS
 # A stamp holds the sha256 of its inputs and settings and is rewritten only when they change,
 # so a stage is redone on a change of content, never on a file date alone.
+# The new stamp takes a name of its own shell, so two makes in one tree never share it.
 define stamp
-@mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@mkdir -p $(dir $(1)); new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new && \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -139,26 +139,29 @@ check-flat: $(FLAT_SUMMARIES)
 	python3 flow/check_flat.py $(FLAT_DIR)
 
 # HAND-OFF
-# The views that chip integration takes for every level: GDS, DEF, netlists, parasitics and
-# constraints, and the partitions' abstracts and timing views.
+# The views that chip integration takes for every level of both revisions: GDS, DEF, netlists,
+# parasitics and constraints by mode, and each level's abstract and timing views, the top's
+# included. The base revision's come from build/LEVEL, the final revision's from
+# build/final/LEVEL.
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: flow
+handoff: flow flow-final
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp build/$$level/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp build/$$level/$(FINAL_STAGE).def $(HANDOFF_DIR)/$$level/$$level.def; \
-		cp build/$$level/$(FINAL_STAGE).v $(HANDOFF_DIR)/$$level/$$level.v; \
-		cp build/$$level/$(FINAL_STAGE)_pg.v $(HANDOFF_DIR)/$$level/$${level}_pg.v; \
-		cp constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@for level in $(LEVELS); do \
-		cp build/$$level/10_views_$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef; \
-		for corner in $(CORNERS); do \
-			cp build/$$level/10_views_$$corner.lib $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib; \
-			cp build/$$level/10_views_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+	@for revision in base final; do \
+		root=build; [ $$revision = final ] && root=$(FINAL_DIR); \
+		for level in $(LEVELS); do \
+			out=$(HANDOFF_DIR)/$$revision/$$level; mkdir -p $$out; \
+			cp $$root/$$level/$(FINAL_STAGE).gds $$out/$$level.gds; \
+			cp $$root/$$level/$(FINAL_STAGE).def $$out/$$level.def; \
+			cp $$root/$$level/$(FINAL_STAGE).v $$out/$$level.v; \
+			cp $$root/$$level/$(FINAL_STAGE)_pg.v $$out/$${level}_pg.v; \
+			cp $$root/$$level/10_views_$$level.lef $$out/$$level.lef; \
+			for corner in $(CORNERS); do \
+				cp $$root/$$level/10_views_$$corner.lib $$out/$${level}_$$corner.lib; \
+				cp $$root/$$level/10_views_$$corner.spef $$out/$${level}_$$corner.spef; \
+			done; \
+			cp constraints/$$level.sdc constraints/$${level}_shift.sdc $$out/; \
 		done; \
 	done
 	@ls -R $(HANDOFF_DIR)
@@ -187,7 +190,7 @@ check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+OWN_CHECKS := check-slvt check-flat check-sram-power-isq_steer $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
@@ -226,15 +229,15 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 FINAL_DIR     := build/final
 FINAL_SRC     := $(FINAL_DIR)/src
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_TREES     := rtl model tb tests
+ECO_TREES     := rtl model tb tests constraints
 FINAL_TARGETS := isq_bank=53 isq_steer=0 isq_top=0
 
 $(FINAL_SRC)/inputs.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f | sort),final sources)
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort),final sources)
 
 $(FINAL_SRC)/applied: $(FINAL_SRC)/inputs.sha
 	@echo final sources from $(ECO_PATCHES)
-	@rm -rf $(FINAL_SRC)/rtl $(FINAL_SRC)/model $(FINAL_SRC)/tb $(FINAL_SRC)/tests
+	@rm -rf $(addprefix $(FINAL_SRC)/,$(ECO_TREES))
 	@cp -r $(ECO_TREES) $(FINAL_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(FINAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(FINAL_SRC) && python3 model/gen_vectors.py --out tests/cases > vectors.log
@@ -245,7 +248,7 @@ final-src: $(FINAL_SRC)/applied
 
 define final_synth_rules
 $(FINAL_DIR)/$(1)/synth/inputs.sha: $(FINAL_SRC)/applied FORCE
-	$$(call stamp,$$@,$$(call design_files,$(1)_final) constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
+	$$(call stamp,$$@,$$(call design_files,$(1)_final) $(FINAL_SRC)/constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
 
 $(FINAL_DIR)/$(1)/synth/$(1).v: $(FINAL_DIR)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(FINAL_DIR)/$(1),$$(call design_files,$(1)_final),$$(BLACKBOXES_$(1)))
@@ -263,7 +266,7 @@ FINAL_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call final_view_files,$(l
 # $(call final_stage_rules,level,stage,previous file,script)
 define final_stage_rules
 $(FINAL_DIR)/$(1)/$(2).sha: $(3) $(FINAL_NEEDS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $(FINAL_FILES_$(1)) $(4) $$(FLOW_SHARED) flow/eco/merge_def.py flow/$(1).cfg.tcl constraints/$(1).sdc constraints/$(1)_shift.sdc,$(1) final $(2) $$(PNR_SETTINGS))
+	$$(call stamp,$$@,$(3) $(FINAL_FILES_$(1)) $(4) $$(FLOW_SHARED) flow/eco/merge_def.py flow/$(1).cfg.tcl $(FINAL_SRC)/constraints/$(1).sdc $(FINAL_SRC)/constraints/$(1)_shift.sdc,$(1) final $(2) $$(PNR_SETTINGS))
 
 $(FINAL_DIR)/$(1)/$(2).odb: $(FINAL_DIR)/$(1)/$(2).sha
 	$$(call pnr_stage,$(1),$(FINAL_DIR)/$(1),$(4))
@@ -273,13 +276,14 @@ $(2)-$(1)-final: $(FINAL_DIR)/$(1)/$(2).odb
 endef
 
 define final_flow_rules
-$(FINAL_DIR)/$(1)/1_floorplan.odb: export BASE_DIR := build/$(1)
+$(FINAL_DIR)/$(1)/%: private STAGE_ENV = SDC_FILE=$(FINAL_SRC)/constraints/$(1).sdc
+$(FINAL_DIR)/$(1)/1_floorplan.odb: private STAGE_ENV = SDC_FILE=$(FINAL_SRC)/constraints/$(1).sdc BASE_DIR=build/$(1)
 $$(eval $$(call final_stage_rules,$(1),1_floorplan,$(FINAL_DIR)/$(1)/synth/$(1).v build/$(1)/1_floorplan.odb,flow/eco/1_floorplan.tcl))
 previous := $(FINAL_DIR)/$(1)/1_floorplan.odb
 $(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$$(eval $$(call final_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(FINAL_DIR)/$(1)/$(stage).odb))
 
 $(FINAL_DIR)/$(1)/10_views.sha: $(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb FORCE
-	$$(call stamp,$$@,$(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) flow/$(1).cfg.tcl constraints/$(1).sdc,$(1) final 10_views $(CORNERS) $$(PNR_SETTINGS))
+	$$(call stamp,$$@,$(FINAL_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) flow/$(1).cfg.tcl $(FINAL_SRC)/constraints/$(1).sdc,$(1) final 10_views $(CORNERS) $$(PNR_SETTINGS))
 
 $(call final_view_files,$(1)) &: $(FINAL_DIR)/$(1)/10_views.sha
 	$$(call pnr_stage,$(1),$(FINAL_DIR)/$(1),flow/10_views.tcl)
@@ -302,10 +306,11 @@ flow-final: $(foreach level,$(LEVELS),flow-$(level)-final)
 # Final flat timing, read from the final levels in the same way.
 FINAL_FLAT_DIR       := $(FINAL_DIR)/flat
 FINAL_FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FINAL_FLAT_DIR)/$(corner).txt)
+$(FINAL_FLAT_SUMMARIES): private STAGE_ENV = SDC_FILE=$(FINAL_SRC)/constraints/isq_top.sdc
 
 $(FINAL_FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),$(FINAL_DIR)/$(level)/$(FINAL_STAGE).odb) \
 		$(foreach level,$(PARTITIONS),$(call final_view_files,$(level))) \
-		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl constraints/isq_top.sdc
+		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl $(FINAL_SRC)/constraints/isq_top.sdc
 	@mkdir -p $(FINAL_FLAT_DIR)
 	@for corner in $(FLAT_CORNERS); do echo final flat timing at $$corner; \
 		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(FINAL_FLAT_DIR),flow/flat_timing.tcl) > $(FINAL_FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
@@ -337,7 +342,7 @@ check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_check_rules,$(level))))
 
-FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
+FINAL_OWN_CHECKS := check-slvt-final check-flat-final check-sram-power-isq_steer_final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
 
 # Final sign-off, bench and early check, each with its own configuration.
 define final_signoff_rules
@@ -356,6 +361,23 @@ $(foreach level,$(LEVELS),$(eval $(call final_signoff_rules,$(level))))
 
 .NOTPARALLEL: signoff-final
 signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) $(FINAL_OWN_CHECKS)
+
+# STAND-IN CHECKS
+# The sign-off command stops its power and IR checks on the steer's locked SRAM power of 0.0 mW
+# (see signoff/pending). They run instead on a copy of the configuration whose limits add the
+# requirements' 1.5 mW per SRAM to the Liberty view's power, which counts more than the lock asks.
+STANDIN_DIR := build/standin
+
+define standin_rules
+.PHONY: check-sram-power-$(1)
+check-sram-power-$(1): $(2)
+	@mkdir -p $(STANDIN_DIR)
+	sed 's|^include = .*|include = "signoff/standin/isq_steer_sram.limits.toml"|' signoff/$(1).toml > $(STANDIN_DIR)/$(1).toml
+	signoff run $(STANDIN_DIR)/$(1).toml --only power,ir --out $(STANDIN_DIR)/$(1)
+	python3 flow/check_standin.py $(STANDIN_DIR)/$(1)/report.json power ir
+endef
+$(eval $(call standin_rules,isq_steer,flow-isq_steer))
+$(eval $(call standin_rules,isq_steer_final,flow-isq_steer-final))
 
 # Both revisions, the base first.
 .NOTPARALLEL: signoff signoff-base

@@ -6,9 +6,10 @@ the requirements and the plan. They worked concrete cases through it step by ste
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, the design's own hazards), recomputed its budgets and reported only faults that they could
 show with a failing case. The plan was then fixed. Rows R1 to R11 come from that review, rows S1
-to S5 from a second review of the plan made by reading it against the requirements, and rows T1 to
+to S5 from a second review of the plan made by reading it against the requirements, rows T1 to
 T12 from a third review of the changed plan, made by reading it and the RTL against the
-requirements.
+requirements, and rows F1 to F5 from a review of the final revision's rules and budgets, made
+after the base revision was signed off by working cases through them cycle by cycle.
 
 The reviewers also worked through the following and found them sound: wakeup coverage of a
 micro-op in flight and in the waiting buffer, the scoreboard's clear against the next group's read,
@@ -62,8 +63,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - serious
      - ``alloc_shadow`` (two bits a source, four a slot) is on the bus at base and driven 0 there.
        The base netlist checks list it as constant.
-     - ``test=inflight`` at base only. The final-revision runs (a cancel with a dependent in each
-       in-flight cycle and in the head window) are not written yet.
+     - ``test=inflight`` at base. In the final revision, the ``cancel_flight`` and
+       ``cancel_steer`` cases of ``test=cancel`` (a dependent cancelled on the dispatch bus, in the
+       cross-bank register, in each steer stage and in the head window).
    * - R5
      - Two sources on one unready tag were counted as two, so ``p9 = p7 + p7`` went through the
        waiting buffer and issued three cycles late.
@@ -108,8 +110,8 @@ Runs named ``test=...`` are runs of the top-level testbench.
        one shadow free together.
      - moderate
      - ``free_count[2:0]`` at base.
-     - final revision not built yet (its run frees four shadowed entries in one cycle and checks
-       the credits)
+     - ``cancel_frees`` in the final revision's ``test=cancel``, which frees six shadowed entries
+       of every bank in one cycle and reads the credits in OCCUPANCY
    * - R11
      - The cross-bank distance is up to about 255 um, 60% of the strip, not half of it.
      - minor
@@ -122,14 +124,16 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - serious
      - Rule added to the specification. A cancelled micro-op is squashed inside the block before
        the issue staging register, and ``iss_shadow`` is always 0.
-     - final revision not built yet
+     - ``cancel_squash`` in the final revision's ``test=cancel`` (dependents granted one and two
+       cycles after the load, in the same bank and in another, squashed before staging)
    * - S2
      - Final revision. One cancel line covers two load tags. A load-store unit that sends again
        only the load that missed leaves the dependents of the load that hit waiting forever.
      - serious
      - The specification now requires the load-store unit to send again, after a cancel, every
        load tag of cycle t-2 that was valid, hits included.
-     - final revision not built yet. Its testbench must cancel one hit together with one miss.
+     - ``cancel_pair`` in the final revision's ``test=cancel``: a hit and a miss in one cycle,
+       both sent again together or apart
    * - S3
      - Final revision. A cancelled load leaves its tag ready in the scoreboard (tag 40 set in
        cycle 10, cancel in 12), so a reader in 13 finds it ready.
@@ -137,7 +141,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - The specification now has the steer keep the recent shadowed tags, clear their scoreboard
        bits on a cancel and return the shadows with scoreboard reads. The steer's base outline
        leaves room for this logic.
-     - final revision not built yet
+     - ``cancel_scoreboard`` in the final revision's ``test=cancel`` (stage-1 and head-window reads
+       of a cancelled tag), and the final steer's placement in the run record Final revision on
+       the frozen floorplan
    * - S4
      - The registered grant tags travel about 335 um from bank 3's wakeup register to the steer's
        south pins, beyond the 255 um budget, leaving about 75 ps for the compare and merge.
@@ -247,3 +253,57 @@ Runs named ``test=...`` are runs of the top-level testbench.
        30,289 steer cells and 103,629 in all at the first synthesis, and port budgets counted from
        the mean clock arrival.
      - the partition origins in the plan, and the runs record (First synthesis and the bank size)
+   * - F1
+     - Final revision. The base bank closed with about +10 ps of setup and its loop is the
+       critical path. The shadow through the grant-to-tag mux, the shadow kept by each matching
+       source, a cancel gate on a same-cycle grant and a request mask add about one gate each, so
+       the final bank is short with outline and pins frozen.
+     - serious
+     - ``ld_cancel`` is registered in the bank and applied in the next cycle as a request mask
+       and a ready clear. The shadow flops update beside the ready flops, and the grant shadow is
+       a mux of its own beside the grant-to-tag mux. The final bank's load-tag budget takes 30 ps
+       of the 111.8 ps that flat timing of the routed strip left at the comparators.
+     - run record Final revision on the frozen floorplan: the loop kept about 40 ps after
+       placement, and the bank routed at +7.5 ps with 53.2% utilization in its frozen core
+   * - F2
+     - Final revision. One two-bit count per grant cannot carry two loads. M (sources 40 and 41)
+       is woken by load 40 in cycle 10 and load 41 in 11 and granted in 12, waking D. With the
+       count of 41, a cancel in 12 misses D; with the count of 40, a cancel in 13 misses D.
+     - serious
+     - The shadow is a set of open load cycles: three bits a source in the bank, two bits a
+       source on every bus, shifted each cycle and joined over both sources and through grants.
+       The specification gives each field's cycles.
+     - ``cancel_sources`` in ``test=cancel``: two loads one cycle apart on the two sources of one
+       entry, a cancel in either or both cycles, dependents in the same bank and in another
+   * - F3
+     - Final revision. Shadowed wakeups in flight miss the cancel. A micro-op woken in steering is
+       on the dispatch bus when the cancel comes and is written ready, and a squashed grant's tag
+       already captured by the cross-bank register wakes a grandchild in another bank and sets
+       the scoreboard after its clear.
+     - serious
+     - Each bank applies its registered cancel to the shadow that the dispatch bus carries and to
+       its registered past tags at the entry write. The top's wakeup register drops a grant whose
+       shadow is cancelled in its capture cycle, and the steer ignores registered grants under
+       the cancel that it sees.
+     - ``cancel_flight`` (consumers sent from four cycles before to four after the load) and
+       ``cancel_grant`` (a cancel in the cycle of a grant) in ``test=cancel``
+   * - F4
+     - Final revision. Ready bits held in the steer survive a cancel. With every bank full, a
+       micro-op waits in stage 2 with a source made ready by a load, the cancel clears the
+       scoreboard but not its held bit, and it later issues before the load is sent again. Release
+       lanes and head-window slots fail the same way.
+     - serious
+     - Every ready bit held in the steer keeps its shadow and is cleared by the cancel that the
+       steer sees. Stage 1 reads the scoreboard again every cycle and takes its shadows.
+     - ``cancel_steer`` in ``test=cancel``: a cancel with the dependent in stage 1, stage 2, the
+       release register and the head window while every bank is full
+   * - F5
+     - Final revision. The steer's outline has no room planned for the shadowed-tag store: about
+       20 stored tags and 320 compares add about 370 um2, near 58%, where its base closed at
+       +12 ps.
+     - moderate
+     - The store keeps only the load tags of the last two cycles, since registered grants are
+       settled by the top and the steer's boundary register. Sixteen reads compare with four
+       tags, 64 comparisons.
+     - run record Final revision on the frozen floorplan: 32,487 cells, 55.7% of the frozen
+       core, +11.2 ps after routing

@@ -7,9 +7,9 @@ global route, DRC counts the router's violations after detailed route, and area 
 area at the last stage (SRAMs and partitions aside). The records named in the last column give
 the cause and the fix.
 
-=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+== =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 #  run                                level      stage           WNS (ps)  TNS (ps)  hold (ps)  ovf  DRC  record
-=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+== =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 1  first placement, 86 um strip       isq_bank   placement       -22.3                                    Strip aspect ratio
 1                                     isq_steer  placement       -506.3
 1                                     isq_top    placement       -225.5
@@ -25,7 +25,11 @@ the cause and the fix.
 7  top on the new partitions          isq_top    GDS             +54.6     0         +15.2      0    0    First full pass
 8  top M9 pairs under the bumps       isq_top    GDS             +61.2     0         +15.7      0    0    First full pass
 9  partition pins cut at M5 pitch     isq_top    GDS             +61.2     0         +15.7      0    0    First full pass
-=  =================================  =========  ==============  ========  ========  =========  ===  ===  ================================
+10 final bank on the base floorplan   isq_bank   GDS             -12.7     -408.6    +14.3      3    0    Final revision on the frozen floorplan
+11 final, load-tag budget 780 ps      isq_bank   GDS             +7.5      0         +12.6      12   0    Final revision on the frozen floorplan
+11                                    isq_steer  GDS             +11.2     0         +13.3      3    0
+11                                    isq_top    GDS             +41.4     0         +15.6      0    0
+== =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and
 5,414.6 um2 (run 6), top 33,940.7 um2 with the partitions' outlines counted as cells (run 8).

@@ -54,7 +54,7 @@
       "build/final/src/tb/isq_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/final/src/tb"
     ],
     "data": [
       "build/final/src/tests/cases"

@@ -61,8 +61,9 @@ Load-store unit
   t-2 and everything that followed from them through grants. The block squashes the affected
   micro-ops itself.
 * After a cancel, the load-store unit must send again every load tag of cycle t-2 that was valid,
-  hits included, because one cancel line covers both load tags and does not say which one missed.
-  A unit that resends only the miss leaves the dependents of the hit waiting forever.
+  hits included, in cycle t+1 or later, because one cancel line covers both load tags and does not
+  say which one missed. A unit that resends only the miss leaves the dependents of the hit waiting
+  forever, and a resend in cycle t itself is cancelled with the rest.
 
 Execution pipes
 ---------------
@@ -126,15 +127,17 @@ Power
   grid).
 * Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
   sources. The drop of the core's grid up to the sites is outside this figure.
-* Each of the eight SRAMs counts 1.5 mW on top of what its Liberty view states. The block's power
-  in the sustained workload is 96.3 mW at TT, of which the SRAMs take 51.8 mW, so the figure is
-  high (run record First full pass).
+* The SRAMs count the power of their Liberty view, about 5 mW each in the workload, as the
+  specification's limits now say. The sign-off command cannot yet run its power and IR checks on
+  that setting, so the steer's and the top's power and drop figures come from stand-in runs that
+  add 1.5 mW per SRAM and are high by 12 mW (README, Open items).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, one folder
-for each level (``isq_top``, ``isq_bank``, ``isq_steer``). The top's timing views hold its own
+for each revision and level (``base/isq_top``, ``final/isq_bank`` and so on). The paths below are
+inside a revision's folder. The top's timing views hold its own
 paths and treat the partitions as their views give them.
 
 =========  ========================================  ==============================================
@@ -161,3 +164,15 @@ The block is delivered twice, as the base revision and as the final revision wit
 load-hit wakeup. Their outlines, pins and pin order, partition places, SRAM places and power grid
 are identical, so one chip floorplan, one bump plan and one set of routes to the pins serve both.
 They differ in timing views and in the load-store unit's duty after a cancel.
+
+* At the pins nothing changes. The base revision leaves ``ld_cancel`` unread; the final revision
+  reads it. ``iss_shadow`` is 0 in both.
+* In the final revision a micro-op woken by a load tag can be granted at once, as in the base, and
+  is squashed inside the block when the load is cancelled. It is issued once, after the load tag
+  is sent again, so the pipes see each micro-op exactly once in both revisions.
+* The load-store unit's resend duty (section Load-store unit) holds in the final revision only.
+* Inside the block, the final bank's load-tag budget is 780 ps against the base's 810 ps. The top
+  meets both.
+* ``make handoff`` writes the base revision's views into ``build/handoff/base/LEVEL`` and the
+  final revision's into ``build/handoff/final/LEVEL``, with the file names of the table above.
+  The final revision's constraints are the base's with the bank's load-tag budget changed.

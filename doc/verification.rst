@@ -191,19 +191,74 @@ or report section, an unparsed line, a crash or a time-out).
    * - IR per level
      - Static IR drop within 2% at the top and 1% in each partition, so the sum stays within 3%.
 
-CI runs the testbench on every landing (``signoff run --only lock,design,bench``), the early check
-on every level, the flow through global placement of the bank followed by equivalence of its last
-netlist with the RTL, and the floorplan and scan script on the placed bank.
+CI runs, for both revisions side by side, the testbench with mutants at every level and coverage
+at the top (``signoff run --only lock,design,bench,...``), the early check on every level, the
+bank's flow through global placement and the floorplan and scan script on the placed bank, and
+for the base also the equivalence of that netlist with the RTL.
 
-Not yet run
------------
+Final revision
+--------------
 
-* Coverage and mutants are not yet in CI. Mutants join from the first landing whose testbench
-  passes, and coverage from RTL freeze.
-* The final-revision runs are not written. They must cover a cancel with a dependent in each
-  in-flight cycle and in the head window, one hit cancelled together with one miss, four shadowed
-  entries freed in one cycle with the credits checked, and a read of a cancelled tag's scoreboard
-  bit.
-* No gate-level run has been done yet, so the resets have not yet been tested from a random start
-  state.
-* Flat timing and routed timing have not been run.
+The final revision is tested from its own copy of the sources, with ``eco/final.patch`` applied
+(``make final-src``). Its model follows the interface specification's section Final revision,
+and its generator adds a load-store unit that sends every load tag of a cancelled cycle again,
+one to fourteen cycles after the cancel. The generator checks each file it writes: no micro-op
+issues earlier than three cycles after the first wakeup of its source that was not cancelled, and
+every dispatched micro-op issues exactly once. The base runs are kept, with vectors written by the
+final model, and ``test=chains,crossbank`` runs two of them in one run so that the bench stays at
+twelve runs. The new run is ``test=cancel``, which replays these files one after another, each
+from a core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - what it covers
+   * - ``cancel_squash``
+     - Dependents granted one and two cycles after the load, in the same bank and in another,
+       squashed before the issue staging register, and the load sent again one to four cycles
+       later, once cancelled again.
+   * - ``cancel_pair``
+     - One load tag that hits and one that misses in the same cycle, both sent again together
+       or apart.
+   * - ``cancel_scoreboard``
+     - Scoreboard reads in stage 1 and in the head window of a tag whose load is cancelled.
+   * - ``cancel_sources``
+     - Two loads one cycle apart on the two sources of one entry, a cancel in either cycle or in
+       both, with dependents in the same bank and in another.
+   * - ``cancel_flight``
+     - A consumer dispatched from four cycles before to four after the load, so that the cancel
+       finds it in each steer stage, on the dispatch bus and at the entry write, with grandchildren
+       in the same and another bank and a dropped registered grant.
+   * - ``cancel_steer``
+     - Every bank full, a cancel while the dependents wait in stage 1, stage 2, the release
+       register and the head window, and in the last rounds a load that hits and is sent again in
+       a cycle that is cancelled.
+   * - ``cancel_grant``
+     - A cancel in the cycle of the grant that it squashes.
+   * - ``cancel_frees``
+     - Six shadowed entries of every bank freed in one cycle, with OCCUPANCY read to check the
+       credits, and banks filled to their last entry.
+   * - ``cancel_reset``
+     - Cancels from the cycle in which ``rst_n`` falls and in the first cycles after the reset.
+   * - ``cancel_rewake``
+     - Wakeups that meet a shadow: a load and a completion tag in one cycle, and a second send in
+       the cancel cycle.
+
+The sustained workload of the final revision has ``ld_cancel`` in 10% of the cycles two after a
+load tag (55 cancels in the measured window) and still reports 4.000 micro-ops a cycle. The random
+runs cancel in 15% of those cycles and 1% of the others, with 5% spurious tags. The final model was
+changed in ten ways (no squash at staging, no cancel of bit 1, no drop at the wakeup register, no
+scoreboard clear or shadow, steer or bank ignoring the cancel, the entry write ignoring a cancelled
+bus source, an early free), and the generator's checks caught each change.
+
+Not run
+-------
+
+* The resets from a random start state at gate level are run by the sign-off command, not by the
+  testbench itself.
+* The final revision's oldest-ready check in the generator leaves out entries whose sources met a
+  cancelled wakeup or came shadowed on the bus, about 15 to 20% of the entries of the random runs,
+  since their order against other entries is not the plain age order. Their grants still count
+  as occupying the port.

@@ -40,6 +40,17 @@ what = "constant_output"
 names = ["alloc_shadow"]
 reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
 
+# FINAL REVISION
+# A registered grant can rest on no load of the cycle just before it, so bit 0 of each slot's
+# shadow is always 0 and the top drives it low.
+[[allow]]
+what = "unread_input"
+names = [
+    "wake_shadow[0]", "wake_shadow[2]", "wake_shadow[4]", "wake_shadow[6]",
+    "wake_shadow[8]", "wake_shadow[10]", "wake_shadow[12]", "wake_shadow[14]",
+]
+reason = "bit 0 of every registered grant's shadow names a load cycle that no grant rests on, and the top drives it 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -74,17 +74,34 @@ def write_section(out, name, statements):
     out.append(f"END {name}")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="the base floorplan DEF")
-    parser.add_argument("--netlist", required=True, help="the new netlist on the base floorplan")
-    parser.add_argument("--tap", required=True, help="tap cell master")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+def floorplan_only(args):
+    # The base DEF without its standard cells and nets, so that its outline, rows, tracks, pins,
+    # macro places and keep-outs can be laid on a new netlist whose cell names mean other cells.
+    base = split_def(args.base)
+    out = []
+    macros = 0
+    for name, body in base:
+        if name == "":
+            out.extend(body)
+        elif name == "COMPONENTS":
+            kept = [s for s in body if any(status in s[0] for status in ("+ FIRM", "+ COVER"))
+                    or ("+ FIXED" in s[0] and statement_master(s) != args.tap)]
+            macros = len(kept)
+            write_section(out, name, kept)
+        elif name in ("NETS", "SPECIALNETS"):
+            continue
+        elif name == "PINS":
+            write_section(out, name, [s for s in body if "+ SPECIAL" not in s[0]])
+        else:
+            write_section(out, name, body)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"{args.out}: floorplan of {args.base} with {macros} fixed macros")
 
+
+def merge(args):
     base = split_def(args.base)
     netlist = split_def(args.netlist)
-
     # TAPS
     base_components = section(base, "COMPONENTS") or []
     taps = [s for s in base_components if statement_master(s) == args.tap]
@@ -140,6 +157,25 @@ def main():
         handle.write("\n".join(out) + "\n")
     print(f"{args.out}: {len(components)} cells, {len(taps)} taps, {len(supply_pins)} supply pins, "
           f"{len(special)} special nets, {len(vias or [])} vias from {args.base}")
+    return 0
+
+
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=("floorplan", "merge"))
+    parser.add_argument("--base", required=True, help="the base floorplan DEF")
+    parser.add_argument("--netlist", help="the new netlist on the base floorplan, for merge")
+    parser.add_argument("--tap", required=True, help="tap cell master")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if args.mode == "floorplan":
+        floorplan_only(args)
+    else:
+        if not args.netlist:
+            raise DefError("merge needs --netlist")
+        merge(args)
     return 0
 
 

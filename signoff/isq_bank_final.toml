@@ -22,18 +22,6 @@ sdc = ["build/final/src/constraints/isq_bank.sdc"]
 name = "shift"
 sdc = ["build/final/src/constraints/isq_bank_shift.sdc"]
 
-# Every pin of the final revision exists at base. The load-shadow inputs and the cancel line are
-# unread, and the shadow outputs are tied low, until the final revision's load-hit wakeup.
-[[allow]]
-what = "unread_input"
-names = ["alloc_shadow", "wake_shadow", "ld_cancel"]
-reason = "load-shadow inputs and ld_cancel, read only by the final revision's speculative wakeup"
-
-[[allow]]
-what = "constant_output"
-names = ["gnt_shadow", "iss_shadow"]
-reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
-
 # FINAL REVISION
 # A registered grant can rest on no load of the cycle just before it, so bit 0 of each slot's
 # shadow is always 0 and the top drives it low.

@@ -64,13 +64,6 @@ what = "constant_output"
 names = ["iss_shadow"]
 reason = "the squash in the issue staging register settles every shadow before the issue port"
 
-# Every pin of the final revision exists at base, and the shadow outputs stay low until the
-# final revision's load-hit wakeup.
-[[allow]]
-what = "constant_output"
-names = ["iss_shadow"]
-reason = "shadow outputs, low at base and driven by the final revision's speculative wakeup"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -367,7 +367,7 @@ signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) $(FINAL_OWN_CHE
 # (see signoff/pending), and the top then counts no power for the steer. Both checks run instead
 # on copies of the configurations: the steer's limits add the requirements' 1.5 mW per SRAM to
 # the Liberty view's power, which counts more than the lock asks, and the top reads the steer's
-# power from that run.
+# power from that run and the banks' from their sign-off runs, which make signoff makes first.
 STANDIN_DIR := build/standin
 
 # $(call standin_rules,configuration,prerequisites,sed program)
@@ -383,8 +383,8 @@ STANDIN_STEER = 's|^include = .*|include = "signoff/standin/isq_steer_sram.limit
 STANDIN_TOP   = 's|build/signoff-runs/$(1)/report.json|$(STANDIN_DIR)/$(1)/report.json|'
 $(eval $(call standin_rules,isq_steer,flow-isq_steer,$(STANDIN_STEER)))
 $(eval $(call standin_rules,isq_steer_final,flow-isq_steer-final,$(STANDIN_STEER)))
-$(eval $(call standin_rules,isq_top,flow-isq_top check-sram-power-isq_steer signoff-isq_bank,$(call STANDIN_TOP,isq_steer)))
-$(eval $(call standin_rules,isq_top_final,flow-isq_top-final check-sram-power-isq_steer_final signoff-isq_bank-final,$(call STANDIN_TOP,isq_steer_final)))
+$(eval $(call standin_rules,isq_top,flow-isq_top check-sram-power-isq_steer,$(call STANDIN_TOP,isq_steer)))
+$(eval $(call standin_rules,isq_top_final,flow-isq_top-final check-sram-power-isq_steer_final,$(call STANDIN_TOP,isq_steer_final)))
 
 # Both revisions, the base first.
 .NOTPARALLEL: signoff signoff-base

@@ -12,6 +12,7 @@ TIME_LIMIT_S=${RESET_X_TIME_LIMIT_S:-900}
 CELLS=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 ICG_MODEL=$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v
 OUT=${OWN_CHECKS_DIR:-build/own_checks}/reset_x
+BENCHES=${RESET_X_BENCHES:-tests/reset_x}
 
 fail() {
     echo "RESET_X FAIL $level $source: $*"
@@ -39,7 +40,7 @@ log=$OUT/${level}_$source.log
 # FILE LIST
 case $source in
     rtl)
-        need rtl/isq_pkg.sv $ICG_MODEL tests/reset_x/$bench.sv "${replacements[@]}"
+        need rtl/isq_pkg.sv $ICG_MODEL $BENCHES/$bench.sv "${replacements[@]}"
         {
             echo rtl/isq_pkg.sv
             for file in rtl/*.sv rtl/sim/*.sv; do
@@ -51,7 +52,7 @@ case $source in
                 echo "$file"
             done
             echo $ICG_MODEL
-            echo tests/reset_x/$bench.sv
+            echo $BENCHES/$bench.sv
         } > "$list"
         options=()
         ;;
@@ -63,7 +64,7 @@ case $source in
                 [[ ${netlists[$index]} == build/${item%%=*}/synth/${item%%=*}.v ]] && netlists[$index]=${item#*=}
             done
         done
-        need rtl/isq_pkg.sv rtl/sim/fakeregfile_32x46.sv tests/reset_x/$bench.sv "${netlists[@]}"
+        need rtl/isq_pkg.sv rtl/sim/fakeregfile_32x46.sv $BENCHES/$bench.sv "${netlists[@]}"
         models=($CELLS/asap7sc7p5t_*.v $CELLS/empty.v)
         need "${models[@]}"
         python3 tests/reset_x/vt_cells.py --models "${models[@]}" --out $OUT/${level}_vt_cells.v \
@@ -74,7 +75,7 @@ case $source in
             echo $OUT/${level}_vt_cells.v
             echo rtl/sim/fakeregfile_32x46.sv
             printf '%s\n' "${netlists[@]}"
-            echo tests/reset_x/$bench.sv
+            echo $BENCHES/$bench.sv
         } > "$list"
         # Zero-delay cells: their specify blocks and timing checks are left out.
         options=(-nospecify)

@@ -332,8 +332,8 @@ define final_check_rules
 check-floorplan-$(1)-final: place-$(1)-final
 	python3 flow/check_floorplan.py $(1) $(FINAL_DIR)/$(1)/$(PLACED_STAGE).def --target $(call final_target,$(1)) --base build/$(1)
 
-check-reset-$(1)-final: $(foreach level,$(LEVELS),synth-$(level)-final)
-	OWN_CHECKS_DIR=$(FINAL_DIR)/own_checks bash tools/reset_x.sh $(1) netlist \
+check-reset-$(1)-final: $(foreach level,$(LEVELS),synth-$(level)-final) final-src
+	OWN_CHECKS_DIR=$(FINAL_DIR)/own_checks RESET_X_BENCHES=$(FINAL_SRC)/tests/reset_x bash tools/reset_x.sh $(1) netlist \
 		$(foreach level,$(LEVELS),$(level)=$(FINAL_DIR)/$(level)/synth/$(level).v)
 
 check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)

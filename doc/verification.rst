@@ -245,6 +245,12 @@ from a core reset:
    * - ``cancel_rewake``
      - Wakeups that meet a shadow: a load and a completion tag in one cycle, and a second send in
        the cancel cycle.
+   * - ``cancel_full``
+     - Forty rounds that park 8 to 24 micro-ops in each bank, as chains rooted on two held loads,
+       then run load-heavy traffic with single-cycle chains, two writes a cycle and swapped
+       sources, with cancels in 40% of the cycles two after a load tag and 15% of the others.
+       The held loads are sent at random, so that every entry index wakes under a shadow, through
+       its own bank's grants, and is cancelled and re-armed.
 
 The sustained workload of the final revision has ``ld_cancel`` in 10% of the cycles two after a
 load tag (55 cancels in the measured window) and still reports 4.000 micro-ops a cycle. The random
@@ -252,6 +258,20 @@ runs cancel in 15% of those cycles and 1% of the others, with 5% spurious tags. 
 changed in ten ways (no squash at staging, no cancel of bit 1, no drop at the wakeup register, no
 scoreboard clear or shadow, steer or bank ignoring the cancel, the entry write ignoring a cancelled
 bus source, an early free), and the generator's checks caught each change.
+
+The final revision's mutants that survive (the sign-off runs of each final level):
+
+* Bank: the reset values of an entry's source tags and port, which its write loads together with
+  the valid bit, as at base.
+* Steer: ``lane0_ok`` stuck at 1 and ``active[1]`` inverted in the lanes' term of a mixed group,
+  the lane bit of ``pref_cand``, and the third slot in ``mixed``, which are the base's
+  unobservable survivors above. The head window's kept bit and its shadow: the slot reads the
+  scoreboard again in every cycle, which restores the same ready bit and shadow, except after a
+  completion and a load of the same tag followed by a cancel while the micro-op is loaded at the
+  head, which no run makes yet.
+* Top: one age-matrix bit of bank 1 (entry 18 older than entry 10) stuck at 0. It is observable,
+  as two grants on one port, but no run yet fills that pair in that order. This is a gap of the
+  ``banks`` and ``disable`` cases.
 
 Not run
 -------

@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth place flow signoff vectors ci clean FORCE
+.PHONY: all synth place flow signoff signoff-base signoff-final own-checks vectors ci clean FORCE
 
 LEVELS     := isq_bank isq_steer isq_top
 PARTITIONS := isq_bank isq_steer
@@ -360,7 +360,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call final_signoff_rules,$(level))))
 
 .NOTPARALLEL: signoff-final
-signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) $(FINAL_OWN_CHECKS)
+signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final)
 
 # STAND-IN CHECKS
 # The sign-off command stops its power and IR checks on the steer's locked SRAM power of 0.0 mW
@@ -368,28 +368,32 @@ signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) $(FINAL_OWN_CHE
 # on copies of the configurations: the steer's limits add the requirements' 1.5 mW per SRAM to
 # the Liberty view's power, which counts more than the lock asks, and the top reads the steer's
 # power from that run and the banks' from their sign-off runs, which make signoff makes first.
+# The top's check also holds the partitions' power that its run counts to their reports.
 STANDIN_DIR := build/standin
 
-# $(call standin_rules,configuration,prerequisites,sed program)
+# $(call standin_rules,configuration,prerequisites,sed program,further arguments of the check)
 define standin_rules
 .PHONY: check-sram-power-$(1)
 check-sram-power-$(1): $(2)
 	@mkdir -p $(STANDIN_DIR)
 	sed $(3) signoff/$(1).toml > $(STANDIN_DIR)/$(1).toml
 	signoff run $(STANDIN_DIR)/$(1).toml --only power,ir --out $(STANDIN_DIR)/$(1)
-	python3 flow/check_standin.py $(STANDIN_DIR)/$(1)/report.json power ir
+	python3 flow/check_standin.py $(STANDIN_DIR)/$(1)/report.json power ir $(4)
 endef
 STANDIN_STEER = 's|^include = .*|include = "signoff/standin/isq_steer_sram.limits.toml"|'
 STANDIN_TOP   = 's|build/signoff-runs/$(1)/report.json|$(STANDIN_DIR)/$(1)/report.json|'
 $(eval $(call standin_rules,isq_steer,flow-isq_steer,$(STANDIN_STEER)))
 $(eval $(call standin_rules,isq_steer_final,flow-isq_steer-final,$(STANDIN_STEER)))
-$(eval $(call standin_rules,isq_top,flow-isq_top check-sram-power-isq_steer,$(call STANDIN_TOP,isq_steer)))
-$(eval $(call standin_rules,isq_top_final,flow-isq_top-final check-sram-power-isq_steer_final,$(call STANDIN_TOP,isq_steer_final)))
+STANDIN_PARTITIONS = --partition $(SIGNOFF_OUT)/$(1)/report.json:4 --partition $(STANDIN_DIR)/$(2)/report.json:1
+$(eval $(call standin_rules,isq_top,flow-isq_top check-sram-power-isq_steer,$(call STANDIN_TOP,isq_steer),$(call STANDIN_PARTITIONS,isq_bank,isq_steer)))
+$(eval $(call standin_rules,isq_top_final,flow-isq_top-final check-sram-power-isq_steer_final,$(call STANDIN_TOP,isq_steer_final),$(call STANDIN_PARTITIONS,isq_bank_final,isq_steer_final)))
 
-# Both revisions, the base first.
-.NOTPARALLEL: signoff signoff-base
-signoff-base: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
-signoff: signoff-base signoff-final
+# Both revisions, the base first, then the project's own checks of both. With -k a failing check
+# leaves the others to run.
+.NOTPARALLEL: signoff signoff-base own-checks
+signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
+own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS)
+signoff: signoff-base signoff-final own-checks
 
 # CI
 ci:

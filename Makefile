@@ -146,7 +146,7 @@ check-flat: $(FLAT_SUMMARIES)
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: flow flow-final
+handoff: flow flow-final final-src
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for revision in base final; do \
 		root=build; [ $$revision = final ] && root=$(FINAL_DIR); \
@@ -161,7 +161,8 @@ handoff: flow flow-final
 				cp $$root/$$level/10_views_$$corner.lib $$out/$${level}_$$corner.lib; \
 				cp $$root/$$level/10_views_$$corner.spef $$out/$${level}_$$corner.spef; \
 			done; \
-			cp constraints/$$level.sdc constraints/$${level}_shift.sdc $$out/; \
+			sdc=constraints; [ $$revision = final ] && sdc=$(FINAL_SRC)/constraints; \
+			cp $$sdc/$$level.sdc $$sdc/$${level}_shift.sdc $$out/; \
 		done; \
 	done
 	@ls -R $(HANDOFF_DIR)

@@ -29,6 +29,12 @@ the cause and the fix.
 11 final, load-tag budget 780 ps      isq_bank   GDS             +7.5      0         +12.6      12   0    Final revision on the frozen floorplan
 11                                    isq_steer  GDS             +11.2     0         +13.3      3    0
 11                                    isq_top    GDS             +41.4     0         +15.6      0    0
+12 release run, clean checkout, base  isq_bank   sign-off        +10.4     0         +12.3      2    0    Drop cost of the final revision
+12                                    isq_steer  sign-off        +26.1     0         +11.4      5    0
+12                                    isq_top    sign-off        +59.8     0         +14.9      0    0
+12 release run, final                 isq_bank   sign-off        +10.3     0         +12.2      12   0
+12                                    isq_steer  sign-off        +31.5     0         +13.1      3    0
+12                                    isq_top    sign-off        +47.8     0         +14.6      0    0
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and

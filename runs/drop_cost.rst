@@ -1,0 +1,146 @@
+Drop cost of the final revision
+===============================
+
+The final RTL drop makes load-tag wakeups speculative for two cycles. It was built as an ECO on
+the frozen base: the same outlines, pins, partition places, SRAM places and supply grid, each
+level synthesized from the patched RTL and laid out on its base floorplan database. The figures
+below come from one ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``f439ccb`` (the release run), which built and judged both revisions. The tables are written by
+``flow/drop_cost.py`` from that run's sign-off reports (``build/signoff-runs``) and stage
+reports (``5_place.rpt`` after placement, ``8_drt.rpt`` after detailed route), and pasted here.
+
+Cause and fix
+-------------
+
+Most of the cost is in the bank, as the requirements expected. Each source gains a three-bit
+load shadow, each entry an issued mark, and the entry write a shadow per source from the
+dispatch bus, the registered past tags and the grants of the cycle. The bank's synthesized cells
+grew by about 6%, and it fills 53.2% of its frozen core at the floorplan against 49.5% at base,
+where the specification expects about 53%.
+
+The wakeup-select loop was not what limited the bank. ``ld_cancel`` is registered and applied in
+the next cycle as a request mask and a ready clear, and the shadow flops update beside the ready
+flops, so the grant-to-compare segment gained no gate. The loop kept about 40 ps after placement.
+The critical path stayed the load-tag input, as at base: the dispatch slot's load-tag match now
+sets both the new entry's ready bit and its shadow in every entry, and with the SLVT share at its
+25% limit the first layout routed at -12.7 ps. Flat timing of the routed base strip gave the load
+tags 111.8 ps to spare at the comparators, so the final revision's constraints give the bank 30 ps
+of it (a load-tag budget of 780 ps in place of 810 ps). The final top meets the shorter budget by
+its own sign-off against the bank's timing view and by flat timing of the final strip (run record
+Final revision on the frozen floorplan).
+
+The steer grew by about 6% in cells and two points of utilization: a two-bit shadow with every
+ready bit that it holds, a boundary register for ``ld_cancel`` and the registered grants' shadow,
+and a store of the last two cycles' load tags that each of the sixteen scoreboard reads compares
+with. Its worst path is the base's own.
+
+The top gained a cancel register beside each issue staging register and a gate at each
+cross-bank wakeup register, and its slack fell by the bank views' later arrivals.
+
+Figures
+-------
+
+isq_bank
+~~~~~~~~
+
+============================  =============  =============
+figure                        base           final
+============================  =============  =============
+verdict                       PASS           PASS
+synthesized cells             17,607         18,713
+placed cells                  21,196         22,878
+cell area (um2)               3,022          3,257
+utilization (%)               55.3           59.6
+placed WNS / TNS at SS (ps)   +20.9 / 0.0    +20.0 / 0.0
+setup at SS (ps)              +10.4          +10.3
+setup TNS at SS, routed (ps)  0.0            0.0
+hold at SS / FF (ps)          +29.6 / +12.3  +34.2 / +12.2
+SLVT share (%)                23.7           24.9
+power in the workload (mW)    6.87           7.60
+IR drop (%)                   0.31           0.36
+wire length (mm)              182.9          213.0
+============================  =============  =============
+
+Worst setup path at SS: base ``ld_tag[9] to g_entry[10].u_entry.ready[1]$_SDFF_PP0_/D``, final ``ld_tag[4] to g_entry[12].u_entry.load_mask[0]$_DFF_P_/D``.
+
+isq_steer
+~~~~~~~~~
+
+============================  ================  ================
+figure                        base              final
+============================  ================  ================
+verdict                       OPEN              OPEN
+synthesized cells             30,673            32,479
+placed cells                  36,607            38,763
+cell area (um2)               4,555             4,765
+utilization (%)               58.8              61.1
+placed WNS / TNS at SS (ps)   +49.6 / 0.0       +56.5 / 0.0
+setup at SS (ps)              +26.1             +31.5
+setup TNS at SS, routed (ps)  0.0               0.0
+hold at SS / FF (ps)          +33.3 / +11.4     +34.3 / +13.1
+SLVT share (%)                11.6              16.6
+power in the workload (mW)    63.90 (stand-in)  64.74 (stand-in)
+IR drop (%)                   0.84 (stand-in)   0.74 (stand-in)
+wire length (mm)              341.9             341.8
+============================  ================  ================
+
+Worst setup path at SS: base ``credit[6] to alloc_port_q[5]$_SDFF_PP0_/D``, final ``credit[18] to alloc_port_q[5]$_SDFF_PP0_/D``.
+
+isq_top
+~~~~~~~
+
+============================  =============  =============
+figure                        base           final
+============================  =============  =============
+verdict                       OPEN           OPEN
+synthesized cells             3,210          3,210
+placed cells                  6,137          6,123
+cell area (um2)               752            738
+utilization (%)               75.7           75.7
+placed WNS / TNS at SS (ps)   +94.9 / 0.0    +105.5 / 0.0
+setup at SS (ps)              +59.8          +47.8
+setup TNS at SS, routed (ps)  0.0            0.0
+hold at SS / FF (ps)          +48.7 / +14.9  +47.1 / +14.6
+SLVT share (%)                6.0            0.4
+power in the workload (mW)    32.41          35.11
+IR drop (%)                   1.00           1.04
+wire length (mm)              276.8          257.5
+============================  =============  =============
+
+Worst setup path at SS: base ``u_credit2.credit[4]$_SDFF_PP1_/QN to u_steer/credit[14]``, final ``u_regport_core.issued_q[0]$_SDFF_PP0_/QN to u_regport_core.issued_q[31]$_SDFF_PP0_/D``.
+
+strip
+~~~~~
+
+The top and four banks and the steer, each counted once a placement. The power is the top's figure, which holds the banks', plus the steer's stand-in figure, which the top's run does not count.
+
+==========================  =======  =======  ======
+figure                      base     final    change
+==========================  =======  =======  ======
+placed cells                127,528  136,398  +7.0%
+cell area (um2)             17,396   18,531   +6.5%
+power in the workload (mW)  96.3     99.8     +3.7%
+wire length (mm)            1350.5   1451.4   +7.5%
+==========================  =======  =======  ======
+
+What changed where
+------------------
+
+* The bank's utilization rose from 55.3% to 59.6% after routing (53.2% at the floorplan) and its
+  wire length by 16%. Its slack stayed at +10.3 ps with the load-tag budget moved. Its SLVT share
+  is 24.9%, at the edge of the specification's 25%, since the repair that recovered the load-tag
+  paths used the last of it.
+* The steer's setup slack improved (+26.1 to +31.5 ps), which is the spread of a new placement
+  rather than a gain of the RTL. Its SLVT share rose by five points.
+* The top lost 12 ps of setup; its worst path is now inside the register port's counters, with
+  47.8 ps to spare.
+* Power in the workload rose by 3.5 mW, 0.73 mW a bank and 0.8 mW in the steer. The steer's and
+  the strip's power are stand-in figures with 1.5 mW per SRAM added (12 mW), and the top's drop is
+  measured without the steer's current (README, Open items).
+
+Flat timing of the final strip (``make check-flat-final``, same run): setup +38.7 ps and hold
++34.3 ps at SS, hold +12.6 ps at FF, register arrival spread 39.6 ps and register pair figure
+77.1 ps at SS, against +12.4, +31.2, +13.0, 41.0 and 77.4 ps for the base strip.
+
+Not measured: the top's IR drop with the steer's current in either revision, which the sign-off
+command does not count (pending rows ``check-sram-power-isq_top`` and ``-final``).

@@ -1621,8 +1621,17 @@ def case_disable(entries):
     met = [set() for _ in range(4)]
     for n in range(48):
         pair_round(h, entries, n % 2, met, shuffle=n % 4 != 0)
+
+    # further shuffled rounds until every ordered pair has met in every bank
+    total = entries * (entries - 1)
+    rounds = 48
+    while any(len(m) < total for m in met) and rounds < 96:
+        pair_round(h, entries, rounds % 2, met, shuffle=True)
+        rounds += 1
+    check(all(len(m) == total for m in met), f"{h.name}: ordered pairs left unmet after {rounds} rounds "
+          f"{[total - len(m) for m in met]}")
     h.final_checks()
-    h.summary = f"{sum(len(m) for m in met)} of {4 * entries * (entries - 1)} ordered pairs of entries met"
+    h.summary = f"{sum(len(m) for m in met)} of {4 * total} ordered pairs of entries met in {rounds} rounds"
     return h
 
 

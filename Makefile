@@ -191,7 +191,7 @@ check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-slvt check-flat check-sram-power-isq_steer check-sram-power-isq_top $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+OWN_CHECKS := check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
@@ -343,7 +343,7 @@ check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_check_rules,$(level))))
 
-FINAL_OWN_CHECKS := check-slvt-final check-flat-final check-sram-power-isq_steer_final check-sram-power-isq_top_final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
+FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
 
 # Final sign-off, bench and early check, each with its own configuration.
 define final_signoff_rules
@@ -362,32 +362,6 @@ $(foreach level,$(LEVELS),$(eval $(call final_signoff_rules,$(level))))
 
 .NOTPARALLEL: signoff-final
 signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final)
-
-# STAND-IN CHECKS
-# The sign-off command stops its power and IR checks on the steer's locked SRAM power of 0.0 mW
-# (see signoff/pending), and the top then counts no power for the steer. Both checks run instead
-# on copies of the configurations: the steer's limits add the requirements' 1.5 mW per SRAM to
-# the Liberty view's power, which counts more than the lock asks, and the top reads the steer's
-# power from that run and the banks' from their sign-off runs, which make signoff makes first.
-# The top's check also holds the partitions' power that its run counts to their reports.
-STANDIN_DIR := build/standin
-
-# $(call standin_rules,configuration,prerequisites,sed program,further arguments of the check)
-define standin_rules
-.PHONY: check-sram-power-$(1)
-check-sram-power-$(1): $(2)
-	@mkdir -p $(STANDIN_DIR)
-	sed $(3) signoff/$(1).toml > $(STANDIN_DIR)/$(1).toml
-	signoff run $(STANDIN_DIR)/$(1).toml --only power,ir --out $(STANDIN_DIR)/$(1)
-	python3 flow/check_standin.py $(STANDIN_DIR)/$(1)/report.json power ir $(4)
-endef
-STANDIN_STEER = 's|^include = .*|include = "signoff/standin/isq_steer_sram.limits.toml"|'
-STANDIN_TOP   = 's|build/signoff-runs/$(1)/report.json|$(STANDIN_DIR)/$(1)/report.json|'
-$(eval $(call standin_rules,isq_steer,flow-isq_steer,$(STANDIN_STEER)))
-$(eval $(call standin_rules,isq_steer_final,flow-isq_steer-final,$(STANDIN_STEER)))
-STANDIN_PARTITIONS = --partition $(SIGNOFF_OUT)/$(1)/report.json:4 --partition $(STANDIN_DIR)/$(2)/report.json:1
-$(eval $(call standin_rules,isq_top,flow-isq_top check-sram-power-isq_steer,$(call STANDIN_TOP,isq_steer),$(call STANDIN_PARTITIONS,isq_bank,isq_steer)))
-$(eval $(call standin_rules,isq_top_final,flow-isq_top-final check-sram-power-isq_steer_final,$(call STANDIN_TOP,isq_steer_final),$(call STANDIN_PARTITIONS,isq_bank_final,isq_steer_final)))
 
 # Both revisions, the base first, then the project's own checks of both. With -k a failing check
 # leaves the others to run.

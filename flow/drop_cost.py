@@ -40,16 +40,10 @@ def worst_path(checks, name):
     raise Missing(f"no {name} item in the slack check")
 
 
-def level_row(signoff_dir, build_root, level, suffix, args_standin="build/standin"):
+def level_row(signoff_dir, build_root, level, suffix):
     verdict, figures, checks = report(signoff_dir, level + suffix)
     placed = stage_figures(Path(build_root) / level / "5_place.rpt")
     routed = stage_figures(Path(build_root) / level / "8_drt.rpt")
-    # The steer's power and drop come from its stand-in run, which adds 1.5 mW per SRAM.
-    marker = ""
-    if "power_mw" not in figures and Path(args_standin, level + suffix, "report.json").is_file():
-        standin = report(args_standin, level + suffix)[1]
-        figures = dict(figures, power_mw=standin["power_mw"], ir_drop_pct=standin["ir_drop_pct"])
-        marker = " (stand-in)"
     need = ("synth_cells", "placed_cells", "cell_area_um2", "utilisation_pct", "setup_slack_func_SS_ns",
             "hold_slack_func_SS_ns", "hold_slack_func_FF_ns", "power_mw", "ir_drop_pct", "wire_length_um")
     for key in need:
@@ -72,15 +66,15 @@ def level_row(signoff_dir, build_root, level, suffix, args_standin="build/standi
         "setup TNS at SS, routed (ps)": f"{routed['setup_tns_ps_SS']:.1f}",
         "hold at SS / FF (ps)": f"{1000 * figures['hold_slack_func_SS_ns']:+.1f} / {1000 * figures['hold_slack_func_FF_ns']:+.1f}",
         "SLVT share (%)": f"{routed['slvt_pct']:.1f}",
-        "power in the workload (mW)": f"{figures['power_mw']:.2f}{marker}",
-        "IR drop (%)": f"{figures['ir_drop_pct']:.2f}{marker}",
+        "power in the workload (mW)": f"{figures['power_mw']:.2f}",
+        "IR drop (%)": f"{figures['ir_drop_pct']:.2f}",
         "wire length (mm)": f"{figures['wire_length_um'] / 1000:.1f}",
         "worst setup path at SS": worst_path(checks, "setup/func/SS"),
         "_cells": figures["placed_cells"],
         "_area": figures["cell_area_um2"],
         "_power": figures["power_mw"],
         "_wire": figures["wire_length_um"],
-        "_standin": bool(marker),
+        "_macro_power": figures.get("macro_power_mw"),
     }
 
 
@@ -104,6 +98,7 @@ def main():
     try:
         out = []
         strip = {}
+        partitions = {}
         for level in LEVELS:
             base = level_row(args.signoff, args.base, level, "")
             final = level_row(args.signoff, args.final, level, "_final")
@@ -112,12 +107,18 @@ def main():
                 for key in ("_cells", "_area", "_power", "_wire"):
                     strip.setdefault(revision, {}).setdefault(key, 0.0)
                     if key == "_power":
-                        # The top's figure holds the banks' power; the steer's counts only
-                        # where its own run measured it, and is added otherwise.
-                        if level == "isq_top" or row["_standin"]:
+                        # The top's figure holds the partitions' power from their own runs.
+                        if level == "isq_top":
                             strip[revision][key] += row[key]
                     else:
                         strip[revision][key] += count * row[key]
+            for revision, row in (("base", base), ("final", final)):
+                if level != "isq_top":
+                    partitions.setdefault(revision, 0.0)
+                    partitions[revision] += count * row["_power"]
+                elif row["_macro_power"] is None or abs(row["_macro_power"] - partitions[revision]) > 0.01 * partitions[revision] + 0.05:
+                    raise Missing(f"the {revision} top counts {row['_macro_power']} mW of macros, "
+                                  f"not the partitions' {partitions[revision]:.2f} mW")
             rows = []
             for key in base:
                 if key.startswith("_") or key == "worst setup path at SS":
@@ -135,8 +136,7 @@ def main():
             rows.append([label, form.format(base_value), form.format(final_value),
                          f"{100 * (final_value - base_value) / base_value:+.1f}%"])
         out.append(f"strip\n~~~~~\n\nThe top and four banks and the steer, each counted once a placement. "
-                   f"The power is the top's figure, which holds the banks', plus the steer's stand-in figure, which the "
-                   f"top's run does not count.\n\n"
+                   f"The power is the top's figure, which holds the partitions' from their own runs.\n\n"
                    f"{table(rows, ['figure', 'base', 'final', 'change'])}\n")
         print("\n".join(out))
     except (Missing, KeyError, ValueError, json.JSONDecodeError) as error:

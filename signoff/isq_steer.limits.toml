@@ -9,10 +9,9 @@ ir_drop_pct = 1.0                   # the partition's share of 3% per rail; the 
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-# The SRAM's Liberty view already gives each instance about 5 mW in the workload, above the
-# 1.5 mW per SRAM that the IR target assumes, so nothing is added on top of it.
-macro_mw.fakeregfile_32x46 = 0.0
+# POWER
+# No power is added to the SRAMs: the Liberty view of fakeregfile_32x46 already gives each
+# instance about 5 mW in the workload, more than the 1.5 mW per SRAM that the IR target assumes.
 
 # CLOCKS
 [[timing.clock]]

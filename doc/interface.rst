@@ -466,8 +466,8 @@ load cycle c-3, and the bank applies it in that cycle:
 * **Entry write.** A dispatch-bus source that ``alloc_ready`` gives as ready is written ready with
   the shadow of ``alloc_shadow``, unless bit 1 of that field names the cancelled load cycle c-3.
   Such a source, and every source that is not ready from the bus, is matched against the tags of
-  the write cycle as in Wakeup and against the registered tags of the cycle before, and takes the
-  shadow of its matches. A registered load tag of cycle c-1 gives load cycle c-1. A registered
+  the write cycle that the base's entry write lists (the eight registered grant tags among them)
+  and against the registered tags of the cycle before, and takes the shadow of its matches. A registered load tag of cycle c-1 gives load cycle c-1. A registered
   grant tag of c-1 (any of the eight slots) whose bit 1 names load cycle c-3 is ignored when the
   registered cancel is 1, and carries no shadow otherwise.
 * **Payload read and issue.** ``iss_valid`` is registered at the grant as at base, and

@@ -92,8 +92,10 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
      - Banks disabled while they hold entries drain and take nothing new. With every bank disabled,
        buffer-only groups pass and the first group for a bank stops dispatch. Steering mode 1.
        In steering mode 1, full banks with shuffled ages are woken one entry a cycle, so that each
-       grant sets the entry left from the last grant against a chosen new one, until most ordered
-       pairs of entries have met as the two oldest requesters of a port.
+       grant sets the entry left from the last grant against a chosen new one, until every ordered
+       pair of entries (552 a bank) has met in every bank as the two requesters of a port, the older
+       one written first. This holds each age-matrix bit both ways, and the generator stops if a
+       pair is left.
    * - ``test=core_reset``
      - Two core resets in mid-traffic. Micro-ops in flight are dropped, ``disp_ready`` is 0 through
        the reset and 1 again from edge e+4.
@@ -204,7 +206,12 @@ The final revision is tested from its own copy of the sources, with ``eco/final.
 and its generator adds a load-store unit that sends every load tag of a cancelled cycle again,
 one to fourteen cycles after the cancel. The generator checks each file it writes: no micro-op
 issues earlier than three cycles after the first wakeup of its source that was not cancelled, and
-every dispatched micro-op issues exactly once. The base runs are kept, with vectors written by the
+every dispatched micro-op issues exactly once. It also replays every bank from the pins, the
+dispatch-bus values at each entry write and the grants, by the rules of the section Final revision
+of the interface specification (source shadows, the registered cancel's request mask and ready
+clear, issue under a shadow, re-arm, frees). In every cycle each port must grant its oldest
+requesting entry and stay idle when none requests, so shadowed, cancelled and re-armed entries are
+held to the oldest-ready rule like the others. The base runs are kept, with vectors written by the
 final model, and ``test=chains,crossbank`` runs two of them in one run so that the bench stays at
 twelve runs. The new run is ``test=cancel``, which replays these files one after another, each
 from a core reset:
@@ -244,7 +251,11 @@ from a core reset:
      - Cancels from the cycle in which ``rst_n`` falls and in the first cycles after the reset.
    * - ``cancel_rewake``
      - Wakeups that meet a shadow: a load and a completion tag in one cycle, and a second send in
-       the cancel cycle.
+       the cancel cycle. Then ten rounds with three micro-ops loaded in the head window behind an
+       unready head, whose tag gets a completion and a load in one cycle or one apart, from two
+       cycles before the slots load to two after, and a cancel of that load while they are loaded.
+       A completion seen first keeps the source ready, and any other order leaves it on the
+       cancelled load, on every slot and source.
    * - ``cancel_full``
      - Forty rounds that park 8 to 24 micro-ops in each bank, as chains rooted on two held loads,
        then run load-heavy traffic with single-cycle chains, two writes a cycle and swapped
@@ -252,12 +263,17 @@ from a core reset:
        The held loads are sent at random, so that every entry index wakes under a shadow, through
        its own bank's grants, and is cancelled and re-armed.
 
-The sustained workload of the final revision has ``ld_cancel`` in 10% of the cycles two after a
-load tag (55 cancels in the measured window) and still reports 4.000 micro-ops a cycle. The random
-runs cancel in 15% of those cycles and 1% of the others, with 5% spurious tags. The final model was
+The sustained workload of the final revision has ``ld_cancel`` in 10% of the cycles two after a load
+tag (55 cancels in the measured window) and still reports 4.000 micro-ops a cycle. The random runs
+cancel in 15% of those cycles and 1% of the others, with 5% spurious tags. The final model was
 changed in ten ways (no squash at staging, no cancel of bit 1, no drop at the wakeup register, no
 scoreboard clear or shadow, steer or bank ignoring the cancel, the entry write ignoring a cancelled
-bus source, an early free), and the generator's checks caught each change.
+bus source, an early free), and the generator's checks caught each change. The bank replay was tried
+on four more changes of the model (a re-armed entry taken as the youngest, a shadowed bus source
+that requests one cycle late, a request that ignores the registered cancel, an entry write that
+keeps a cancelled bus source) and stopped on each, the first two of which the other checks pass. The
+head-window rounds stopped on three changes of the model's kept bit and shadow that the earlier
+files pass.
 
 The final revision's mutants that survive (the sign-off runs of each final level):
 
@@ -278,7 +294,10 @@ Not run
 
 * The resets from a random start state at gate level are run by the sign-off command, not by the
   testbench itself.
-* The final revision's oldest-ready check in the generator leaves out entries whose sources met a
-  cancelled wakeup or came shadowed on the bus, about 15 to 20% of the entries of the random runs,
-  since their order against other entries is not the plain age order. Their grants still count
-  as occupying the port.
+* The final generator's bank replay checks only one grant a port, and that the granted entry is
+  the bank's own, in the cycles of a partition reset, because the specification drops the
+  micro-ops in flight there and fixes no grant order. No grant or ready entry fell in such a cycle
+  in the current files.
+* The replay takes the steer's dispatch-bus values (``alloc_ready``, ``alloc_shadow``) as given.
+  It holds only that a shadow comes on a ready source and names load cycle d-2 or d-3 with a load
+  tag on the pins. The steer's values are checked by the model comparison at the ports.

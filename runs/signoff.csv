@@ -33,6 +33,7 @@ isq_steer,excepted_endpoints,0
 isq_steer,exceptions,2
 isq_steer,hold_slack_ns,0.011429
 isq_steer,period_ns,1.111
+isq_steer,power_mw,51.9041
 isq_steer,setup_slack_ns,0.026077
 isq_steer,synth_cells,30673
 isq_steer,timed_endpoints,14634
@@ -45,6 +46,7 @@ isq_steer_final,excepted_endpoints,0
 isq_steer_final,exceptions,2
 isq_steer_final,hold_slack_ns,0.013113
 isq_steer_final,period_ns,1.111
+isq_steer_final,power_mw,52.7359
 isq_steer_final,setup_slack_ns,0.03149
 isq_steer_final,synth_cells,32479
 isq_steer_final,timed_endpoints,15126
@@ -58,7 +60,7 @@ isq_top,exceptions,14
 isq_top,hold_slack_ns,0.014932
 isq_top,max_delays_ns,1.111
 isq_top,period_ns,1.111
-isq_top,power_mw,32.4147
+isq_top,power_mw,84.3188
 isq_top,setup_slack_ns,0.059838
 isq_top,synth_cells,3210
 isq_top,timed_endpoints,11038
@@ -72,7 +74,7 @@ isq_top_final,exceptions,14
 isq_top_final,hold_slack_ns,0.014592
 isq_top_final,max_delays_ns,1.111
 isq_top_final,period_ns,1.111
-isq_top_final,power_mw,35.106
+isq_top_final,power_mw,87.842
 isq_top_final,setup_slack_ns,0.047761
 isq_top_final,synth_cells,3210
 isq_top_final,timed_endpoints,11320

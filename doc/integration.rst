@@ -128,9 +128,8 @@ Power
 * Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
   sources. The drop of the core's grid up to the sites is outside this figure.
 * The SRAMs count the power of their Liberty view, about 5 mW each in the workload, as the
-  specification's limits now say. The sign-off command cannot yet run its power and IR checks on
-  that setting, so the steer's and the top's power and drop figures come from stand-in runs that
-  add 1.5 mW per SRAM and are high by 12 mW (README, Open items).
+  specification's limits say, with nothing added. The top counts each partition with the power of
+  its own sign-off run, so its drop holds the whole block's current.
 
 Hand-off views
 --------------

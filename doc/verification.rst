@@ -275,19 +275,20 @@ keeps a cancelled bus source) and stopped on each, the first two of which the ot
 head-window rounds stopped on three changes of the model's kept bit and shadow that the earlier
 files pass.
 
-The final revision's mutants that survive (the sign-off runs of each final level):
+The mutants that survive in the sign-off runs of release 1.0.1 are all of the kinds listed above,
+which change no output under legal traffic:
 
-* Bank: the reset values of an entry's source tags and port, which its write loads together with
-  the valid bit, as at base.
-* Steer: ``lane0_ok`` stuck at 1 and ``active[1]`` inverted in the lanes' term of a mixed group,
-  the lane bit of ``pref_cand``, and the third slot in ``mixed``, which are the base's
-  unobservable survivors above. The head window's kept bit and its shadow: the slot reads the
-  scoreboard again in every cycle, which restores the same ready bit and shadow, except after a
-  completion and a load of the same tag followed by a cancel while the micro-op is loaded at the
-  head, which no run makes yet.
-* Top: one age-matrix bit of bank 1 (entry 18 older than entry 10) stuck at 0. It is observable,
-  as two grants on one port, but no run yet fills that pair in that order. This is a gap of the
-  ``banks`` and ``disable`` cases.
+* Bank, both revisions: the reset values of an entry's source tags and port, which its write
+  loads together with the valid bit.
+* Steer, both revisions: ``lane0_ok`` stuck at 1 and ``active[1]`` inverted in the lanes' term of
+  a mixed group, the lane bit of ``pref_cand`` and the third slot in ``mixed``. At base also a
+  waiting-buffer SRAM bank written in every cycle (``wen`` stuck at 1).
+* Top: at base the same SRAM write, and none in the final revision.
+
+Two survivors of release 1.0 were observable and are now caught. An age-matrix bit of bank 1
+(entry 18 older than entry 10) stuck at 0 at the top is caught since the ``disable`` case meets
+every ordered pair of entries in every bank. The final steer's head-window kept bit and its shadow
+are caught by the head-window rounds of ``cancel_rewake``.
 
 Not run
 -------

@@ -29,17 +29,31 @@ the cause and the fix.
 11 final, load-tag budget 780 ps      isq_bank   GDS             +7.5      0         +12.6      12   0    Final revision on the frozen floorplan
 11                                    isq_steer  GDS             +11.2     0         +13.3      3    0
 11                                    isq_top    GDS             +41.4     0         +15.6      0    0
-12 release run, clean checkout, base  isq_bank   sign-off        +10.4     0         +12.3      2    0    Drop cost of the final revision
+12 release run, clean checkout, base  isq_bank   sign-off        +10.4     0         +12.3      2    0    Release 1.0.1
 12                                    isq_steer  sign-off        +26.1     0         +11.4      5    0
 12                                    isq_top    sign-off        +59.8     0         +14.9      0    0
 12 release run, final                 isq_bank   sign-off        +10.3     0         +12.2      12   0
 12                                    isq_steer  sign-off        +31.5     0         +13.1      3    0
 12                                    isq_top    sign-off        +47.8     0         +14.6      0    0
+13 release 1.0.1, base                isq_bank   sign-off        +10.4     0         +12.3      2    0    Release 1.0.1
+13                                    isq_steer  sign-off        +26.1     0         +11.4      5    0
+13                                    isq_top    sign-off        +59.8     0         +14.9      0    0
+13 release 1.0.1, final               isq_bank   sign-off        +10.3     0         +12.2      12   0
+13                                    isq_steer  sign-off        +31.5     0         +13.1      3    0
+13                                    isq_top    sign-off        +47.8     0         +14.6      0    0
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and
 5,414.6 um2 (run 6), top 33,940.7 um2 with the partitions' outlines counted as cells (run 8).
 Runs 1 to 3 were made before these records kept area.
+
+Run 13 rebuilt the same layouts as run 12 from synthesis, with byte-identical DEFs and the same
+figures. Its steer counts
+its SRAMs at their Liberty view's power, which the locked limits of run 12 had refused (0.0 mW
+added, a value that the sign-off command stopped on at run time), so the steer's power and IR and
+the top's IR with the steer's current come from run 13 alone: steer 51.9 mW and 0.84%, top 84.3 mW
+and 1.62% (final 52.7 mW and 0.74%, 87.8 mW and 1.62%). Every level of both revisions is SIGNOFF
+PASS in run 13.
 
 The sign-off command's own figures, one row a level and figure, are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.

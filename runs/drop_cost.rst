@@ -1,13 +1,16 @@
 Drop cost of the final revision
 ===============================
 
-The final RTL drop makes load-tag wakeups speculative for two cycles. It was built as an ECO on
-the frozen base: the same outlines, pins, partition places, SRAM places and supply grid, each
-level synthesized from the patched RTL and laid out on its base floorplan database. The figures
-below come from one ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-``f439ccb`` (the release run), which built and judged both revisions. The tables are written by
-``flow/drop_cost.py`` from that run's sign-off reports (``build/signoff-runs``) and stage
-reports (``5_place.rpt`` after placement, ``8_drt.rpt`` after detailed route), and pasted here.
+The final RTL drop makes load-tag wakeups speculative for two cycles. It was built as an ECO on the
+frozen base: the same outlines, pins, partition places, SRAM places and supply grid, each level
+synthesized from the patched RTL and laid out on its base floorplan database. The figures below come
+from the sign-off of release 1.0.1 (``make -k signoff SIGNOFF_FLAGS=--record`` in a clean checkout
+of commit ``fcfcd3a``, run 13), which built and judged both revisions. Its layouts are
+byte-identical to those of release 1.0, and the steer and the top now count the SRAMs at their
+Liberty view's power. The tables are written by ``flow/drop_cost.py`` from the sign-off reports
+(``build/signoff-runs``) of the ``--release`` run that followed on the same build with the same
+figures, and from the stage reports (``5_place.rpt`` after placement, ``8_drt.rpt`` after detailed
+route), and pasted here.
 
 Cause and fix
 -------------
@@ -66,23 +69,23 @@ Worst setup path at SS: base ``ld_tag[9] to g_entry[10].u_entry.ready[1]$_SDFF_P
 isq_steer
 ~~~~~~~~~
 
-============================  ================  ================
-figure                        base              final
-============================  ================  ================
-verdict                       OPEN              OPEN
-synthesized cells             30,673            32,479
-placed cells                  36,607            38,763
-cell area (um2)               4,555             4,765
-utilization (%)               58.8              61.1
-placed WNS / TNS at SS (ps)   +49.6 / 0.0       +56.5 / 0.0
-setup at SS (ps)              +26.1             +31.5
-setup TNS at SS, routed (ps)  0.0               0.0
-hold at SS / FF (ps)          +33.3 / +11.4     +34.3 / +13.1
-SLVT share (%)                11.6              16.6
-power in the workload (mW)    63.90 (stand-in)  64.74 (stand-in)
-IR drop (%)                   0.84 (stand-in)   0.74 (stand-in)
-wire length (mm)              341.9             341.8
-============================  ================  ================
+============================  =============  =============
+figure                        base           final
+============================  =============  =============
+verdict                       PASS           PASS
+synthesized cells             30,673         32,479
+placed cells                  36,607         38,763
+cell area (um2)               4,555          4,765
+utilization (%)               58.8           61.1
+placed WNS / TNS at SS (ps)   +49.6 / 0.0    +56.5 / 0.0
+setup at SS (ps)              +26.1          +31.5
+setup TNS at SS, routed (ps)  0.0            0.0
+hold at SS / FF (ps)          +33.3 / +11.4  +34.3 / +13.1
+SLVT share (%)                11.6           16.6
+power in the workload (mW)    51.90          52.74
+IR drop (%)                   0.84           0.74
+wire length (mm)              341.9          341.8
+============================  =============  =============
 
 Worst setup path at SS: base ``credit[6] to alloc_port_q[5]$_SDFF_PP0_/D``, final ``credit[18] to alloc_port_q[5]$_SDFF_PP0_/D``.
 
@@ -92,7 +95,7 @@ isq_top
 ============================  =============  =============
 figure                        base           final
 ============================  =============  =============
-verdict                       OPEN           OPEN
+verdict                       PASS           PASS
 synthesized cells             3,210          3,210
 placed cells                  6,137          6,123
 cell area (um2)               752            738
@@ -102,8 +105,8 @@ setup at SS (ps)              +59.8          +47.8
 setup TNS at SS, routed (ps)  0.0            0.0
 hold at SS / FF (ps)          +48.7 / +14.9  +47.1 / +14.6
 SLVT share (%)                6.0            0.4
-power in the workload (mW)    32.41          35.11
-IR drop (%)                   1.00           1.04
+power in the workload (mW)    84.32          87.84
+IR drop (%)                   1.62           1.62
 wire length (mm)              276.8          257.5
 ============================  =============  =============
 
@@ -112,14 +115,14 @@ Worst setup path at SS: base ``u_credit2.credit[4]$_SDFF_PP1_/QN to u_steer/cred
 strip
 ~~~~~
 
-The top and four banks and the steer, each counted once a placement. The power is the top's figure, which holds the banks', plus the steer's stand-in figure, which the top's run does not count.
+The top and four banks and the steer, each counted once a placement. The power is the top's figure, which holds the partitions' from their own runs.
 
 ==========================  =======  =======  ======
 figure                      base     final    change
 ==========================  =======  =======  ======
 placed cells                127,528  136,398  +7.0%
 cell area (um2)             17,396   18,531   +6.5%
-power in the workload (mW)  96.3     99.8     +3.7%
+power in the workload (mW)  84.3     87.8     +4.2%
 wire length (mm)            1350.5   1451.4   +7.5%
 ==========================  =======  =======  ======
 
@@ -134,13 +137,12 @@ What changed where
   rather than a gain of the RTL. Its SLVT share rose by five points.
 * The top lost 12 ps of setup; its worst path is now inside the register port's counters, with
   47.8 ps to spare.
-* Power in the workload rose by 3.5 mW, 0.73 mW a bank and 0.8 mW in the steer. The steer's and
-  the strip's power are stand-in figures with 1.5 mW per SRAM added (12 mW), and the top's drop is
-  measured without the steer's current (README, Open items).
+* Power in the workload rose by 3.5 mW, 0.73 mW a bank and 0.8 mW in the steer. Release 1.0 gave
+  the steer's and the strip's power from stand-in runs with 1.5 mW per SRAM added (12 mW), and the
+  top's drop without the steer's current, because the steer's locked SRAM power of 0.0 mW was
+  refused at run time. With the lock's value gone, both come from the sign-off runs. The top's drop
+  is 1.62% in both revisions, at an input buffer on the north edge.
 
 Flat timing of the final strip (``make check-flat-final``, same run): setup +38.7 ps and hold
 +34.3 ps at SS, hold +12.6 ps at FF, register arrival spread 39.6 ps and register pair figure
 77.1 ps at SS, against +12.4, +31.2, +13.0, 41.0 and 77.4 ps for the base strip.
-
-Not measured: the top's IR drop with the steer's current in either revision, which the sign-off
-command does not count (pending rows ``check-sram-power-isq_top`` and ``-final``).

@@ -211,7 +211,9 @@ dispatch-bus values at each entry write and the grants, by the rules of the sect
 of the interface specification (source shadows, the registered cancel's request mask and ready
 clear, issue under a shadow, re-arm, frees). In every cycle each port must grant its oldest
 requesting entry and stay idle when none requests, so shadowed, cancelled and re-armed entries are
-held to the oldest-ready rule like the others. The base runs are kept, with vectors written by the
+held to the oldest-ready rule like the others. Before the replay, 8,409 of the 45,541 entries
+written in the final files (18.5%) were outside the oldest-ready check. With it none are, and the
+cycles of a partition reset (see Not run) held no grant or ready entry. The base runs are kept, with vectors written by the
 final model, and ``test=chains,crossbank`` runs two of them in one run so that the bench stays at
 twelve runs. The new run is ``test=cancel``, which replays these files one after another, each
 from a core reset:

@@ -9,9 +9,10 @@ ir_drop_pct = 1.0                   # the partition's share of 3% per rail; the 
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# POWER
-# No power is added to the SRAMs: the Liberty view of fakeregfile_32x46 already gives each
-# instance about 5 mW in the workload, more than the 1.5 mW per SRAM that the IR target assumes.
+[power]
+# The specification's 1.5 mW per SRAM is added to each instance's Liberty power, so that an
+# SRAM whose clocks are gated never counts less than that figure in the power and IR checks.
+macro_mw.fakeregfile_32x46 = 1.5
 
 # CLOCKS
 [[timing.clock]]

@@ -83,27 +83,76 @@ module isq_wbuf
   end
 
   // HEAD WINDOW READS
-  // Slot j holds the window entry whose low bits are j. An empty slot reads its own entry,
-  // a loaded one the entry four on, and only an entry written in an earlier cycle.
+  // Slot j holds the window entry whose low bits are j. An empty slot fetches its own entry,
+  // a loaded one the entry four on, and only an entry written in an earlier cycle. A fetch
+  // reads the SRAM bank only if its output holds another entry, so read_valid_q marks a
+  // fetch, whether read or held.
   logic [BANKS-1:0][2:0]         need_offset;
+  logic [BANKS-1:0][1:0]         step;            // words past the head's word
+  logic [BANKS-1:0]              fetch;
+  logic [BANKS-1:0]              need_lap;
+  logic [BANKS-1:0]              held;
+  logic [2:0][ADDR_W-1:0]        ahead_word;
+  logic [2:0]                    ahead_lap;
+  logic                          head_lap_q;      // head pointer has wrapped an odd number of times
+  logic [BANKS-1:0]              out_valid_q;
+  logic [BANKS-1:0][ADDR_W-1:0]  out_word_q;
+  logic [BANKS-1:0]              out_lap_q;
+  logic [BANKS-1:0][2:0]         out_match;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      ahead_word[k] = head_q[6:2] + ADDR_W'(k);
+      ahead_lap[k] = head_lap_q ^ (ahead_word[k] < head_q[6:2]);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
       need_offset[j] = {slot_valid_q[j], 2'(j) - head_q[1:0]};
-      ren[j] = {5'b0, need_offset[j]} < count_q;
-      raddr[j] = head_q[6:2] + ADDR_W'(2'(j) < head_q[1:0]) + ADDR_W'(slot_valid_q[j]);
+      fetch[j] = {5'b0, need_offset[j]} < count_q;
+      step[j] = 2'(2'(j) < head_q[1:0]) + 2'(slot_valid_q[j]);
+      raddr[j] = ahead_word[step[j]];
+      need_lap[j] = ahead_lap[step[j]];
+      for (int k = 0; k < 3; k++) begin
+        out_match[j][k] = (out_word_q[j] == ahead_word[k]) & (out_lap_q[j] == ahead_lap[k]);
+      end
+      held[j] = out_valid_q[j] & out_match[j][step[j]];
+      ren[j] = fetch[j] & ~held[j];
     end
   end
 
+  // OUTPUT RECORD
+  // The entry whose word each SRAM bank's output holds, by word and lap. A fetch names its
+  // entry, read or held. A write to that word voids it, also in the cycle of its read, since
+  // the read then returns the old word.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        out_valid_q[b] <= 1'b0;
+        out_word_q[b] <= '0;
+        out_lap_q[b] <= 1'b0;
+      end else if (fetch[b]) begin
+        out_valid_q[b] <= ~(wen[b] & (waddr[b] == raddr[b]));
+        out_word_q[b] <= raddr[b];
+        out_lap_q[b] <= need_lap[b];
+      end else begin
+        out_valid_q[b] <= out_valid_q[b] & ~(wen[b] & (waddr[b] == out_word_q[b]));
+      end
+    end
+  end
+
+  // The clock gates' test enable is joined to scan_en when the scan flops go in.
   for (genvar b = 0; b < BANKS; b++) begin : g_ram
     isq_wbuf_ram u_ram (
-      .clk   (clk),
-      .ren   (ren[b]),
-      .raddr (raddr[b]),
-      .rdata (rdata[b]),
-      .wen   (wen[b]),
-      .waddr (waddr[b]),
-      .wdata (wdata[b])
+      .clk     (clk),
+      .scan_en (1'b0),
+      .ren     (ren[b]),
+      .raddr   (raddr[b]),
+      .rdata   (rdata[b]),
+      .wen     (wen[b]),
+      .waddr   (waddr[b]),
+      .wdata   (wdata[b])
     );
   end
 
@@ -164,7 +213,7 @@ module isq_wbuf
         read_valid_q[j] <= 1'b0;
         read_word_q[j] <= '0;
       end else begin
-        read_valid_q[j] <= ren[j];
+        read_valid_q[j] <= fetch[j];
         read_word_q[j] <= raddr[j];
         if (load[j]) begin
           slot_valid_q[j] <= 1'b1;
@@ -222,11 +271,13 @@ module isq_wbuf
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
+      head_lap_q <= 1'b0;
       tail_q <= '0;
       count_q <= '0;
       release_count_q <= '0;
     end else begin
       head_q <= head_next[release_n];
+      head_lap_q <= head_lap_q ^ (head_next[release_n] < head_q);
       tail_q <= write_commit ? tail_written : tail_q;
       count_q <= write_commit ? count_written[release_n] : count_kept[release_n];
       release_count_q <= release_n;

@@ -115,6 +115,22 @@ EQ_ODB   = $(if $(filter placed,$(EQ_FROM)),$(placed_odb_isq_bank),$(wildcard $(
 equiv-isq_bank: build/isq_bank/synth/isq_bank.v $(if $(filter placed,$(EQ_FROM)),place-isq_bank)
 	$(call equivalence,isq_bank,$(EQ_DIR),$(call design_files,isq_bank),$(EQ_ODB),build/isq_bank/synth,clk)
 
+# WAITING-BUFFER COMPARISON
+# The waiting buffer against release 1.0.1's, cycle by cycle at its ports. The naive read-once
+# buffer must fail it.
+WBUF_DIR ?= build/wbuf
+
+.PHONY: check-wbuf check-wbuf-naive
+check-wbuf:
+	WBUF_DIR=$(WBUF_DIR) bash tools/wbuf_compare.sh
+
+# Only a mismatch that the bench reports counts: a run that could not start is no catch.
+check-wbuf-naive:
+	@mkdir -p $(WBUF_DIR)/naive; if WBUF_DIR=$(WBUF_DIR)/naive bash tools/wbuf_compare.sh --dut tests/wbuf/isq_wbuf_naive.sv \
+		> $(WBUF_DIR)/naive/runs.log 2>&1; then echo "the comparison passed the naive read-once buffer"; exit 1; fi
+	@grep -E 'WBUF_COMPARE FAIL seed [0-9]+ cycle [0-9]+' $(WBUF_DIR)/naive/runs.log || \
+		{ cat $(WBUF_DIR)/naive/runs.log; echo "the naive buffer's runs failed without a mismatch"; exit 1; }
+
 # TEST VECTORS
 vectors:
 	python3 model/gen_vectors.py --out tests/cases
@@ -191,7 +207,7 @@ check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+OWN_CHECKS := check-wbuf check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check

@@ -42,8 +42,39 @@ foreach inst [instances_of DFFHQNx*] {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# CLOCK GATE TEST ENABLES
+# A clock gate whose test enable the RTL ties low, such as the SRAM gates of the waiting
+# buffer, takes scan_en here as well, so that the SRAMs are clocked in shift.
+set gates 0
+foreach inst [instances_of ICG*] {
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq $scan_enable} continue
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} {
+        error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $se disconnect
+    $se connect $scan_enable
+    incr gates
+    set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+    if {!$loads && ![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+    }
+}
 global_connect
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, clock gates joined to scan_en: $gates"
 
 lassign [utilization] cell_area core_area percent
 puts [format "utilization: %.1f um2 of cells, taps and macros over %.1f um2 of core, %.2f%%" $cell_area $core_area $percent]

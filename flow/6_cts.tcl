@@ -10,15 +10,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCKS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# flops. Their clock pins leave the net here and join a leaf of the register tree afterwards.
-set sram_clock_pins {}
+# Each SRAM bank's read and write clocks come from clock gates of the waiting buffer. The tree
+# builder would take each gate as a sink at the flops' level and hang the SRAMs a gate and a
+# buffer below them, so the gates leave the tree here and join it higher up afterwards.
+set sram_gates [dict create]
 if {$sram_master ne ""} {
     foreach inst [instances_of $sram_master] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isClocked]} continue
-            lappend sram_clock_pins $iterm [$iterm getNet]
-            $iterm disconnect
+            set gate ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                    set gate [$other getInst]
+                }
+            }
+            if {$gate eq ""} {
+                error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
+            }
+            set name [$gate getName]
+            if {![dict exists $sram_gates $name]} {
+                set clock_pin [$gate findITerm CLK]
+                dict set sram_gates $name [$clock_pin getNet]
+                $clock_pin disconnect
+            }
         }
     }
 }
@@ -90,22 +104,27 @@ foreach port [clock_ports] {
 }
 
 # SRAM CLOCKS
-# An SRAM's two clock pins load a net with 50 fF, which would slow the edges of any leaf that
-# they joined. Each SRAM gets a clock buffer of its own instead, fed from the net that feeds
-# the nearest leaf buffer, so that it is clocked at the leaves' level beside the flops around it.
+# A gate's enable must settle before its clock edge, and its SRAMs should be clocked at the
+# leaves' level beside the flops around them. A gate and a buffer stand where the tree has two
+# buffers, so each gate takes the clock from the net that feeds the buffer above the leaf buffer
+# nearest to the middle of its SRAM pins, and each SRAM gets a buffer of its own at its pins
+# below the gate, since the two halves of an SRAM bank sit in opposite columns.
 proc leaf_drivers {root} {
     set drivers {}
     foreach net [[ord::get_db_block] getNets] {
         set driver ""
         set sinks 0
+        set others 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isClocked]} {
                 incr sinks
+            } else {
+                incr others
             }
         }
-        if {$driver eq "" || !$sinks || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "" || !$sinks || $others || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         if {[tree_root $net] eq $root} {
             lappend drivers $driver
         }
@@ -128,14 +147,32 @@ proc tree_root {net} {
     }
 }
 
-set sram_clocks [dict create]
-foreach {iterm root} $sram_clock_pins {
-    dict lappend sram_clocks [[$iterm getInst] getName] $iterm $root
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
 }
+
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
-dict for {name pins} $sram_clocks {
-    lassign $pins first root
-    lassign [$first getAvgXY] - x y
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+dict for {name root} $sram_gates {
+    set gate [$block findInst $name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set macros [dict create]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        dict lappend macros [[$iterm getInst] getName] $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     set nearest ""
     foreach driver [leaf_drivers $root] {
         lassign [$driver getAvgXY] - driver_x driver_y
@@ -149,19 +186,37 @@ dict for {name pins} $sram_clocks {
         error "no leaf of the tree of [$root getName] for $name"
     }
     set feed [[[$nearest getInst] findITerm A] getNet]
-    set label [regsub -all {\W+} $name _]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$label]
-    set net [odb::dbNet_create $block clknet_sram_$label]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach {iterm -} $pins {
-        $iterm connect $net
+    set upper [driver_of $feed]
+    if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set upper_feed [[[$upper getInst] findITerm A] getNet]
+        set top [driver_of $upper_feed]
+        if {$top ne "" && [string match BUF* [[[$top getInst] getMaster] getName]]} {
+            set feed $upper_feed
+        }
     }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s clocked by its own buffer on %s, %.1f um from the nearest leaf buffer" \
-        $name [$feed getName] [expr {double($best) / $dbu}]]
+    # The gate drives two buffers across the die, which the kit's smallest gate does too slowly.
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set gate_label [regsub -all {\W+} $name _]
+    dict for {macro pins} $macros {
+        set label [regsub -all {\W+} $macro _]_[lindex [split $name .] end-1]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$label]
+        set net [odb::dbNet_create $block clknet_sram_$label]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [[lindex $pins 0] getAvgXY] - pin_x pin_y
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "%s clocked from %s, %.1f um from the nearest leaf buffer, for %d SRAMs" \
+        $name [$feed getName] [expr {double($best) / $dbu}] [dict size $macros]]
 }
 global_connect
 detailed_placement

@@ -42,9 +42,10 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # PLACE AND ROUTE
 # Stage N_NAME runs flow/N_NAME.tcl on the stage before it and writes build/LEVEL/N_NAME.odb
 # and .def (target N_NAME-LEVEL). Global placement ends with the scan stitch, which CI and the
-# equivalence check take (place-LEVEL). The finish writes the GDS, and flow-LEVEL runs every
-# stage, with the partitions' abstracts and timing views last.
-FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt 9_finish
+# equivalence check take (place-LEVEL). After detailed routing, 8_vt moves cells with setup to
+# spare to slower flavours. The finish writes the GDS, and flow-LEVEL runs every stage, with the
+# partitions' abstracts and timing views last, so the top is laid out on the recovered views.
+FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt 8_vt 9_finish
 PLACED_STAGE := 4_scan_stitch
 FINAL_STAGE  := $(lastword $(FLOW_STAGES))
 CORNERS      := SS TT FF
@@ -195,7 +196,10 @@ check-slvt: flow
 	python3 flow/check_slvt.py
 
 define check_rules
-.PHONY: check-floorplan-$(1) check-reset-$(1) check-scan-$(1)
+.PHONY: check-floorplan-$(1) check-reset-$(1) check-scan-$(1) check-vt-$(1)
+check-vt-$(1): flow-$(1)
+	python3 flow/check_vt.py build/$(1)/8_drt.def build/$(1)/8_vt.def
+
 check-floorplan-$(1): place-$(1)
 	python3 flow/check_floorplan.py $(1) $$(placed_odb_$(1))
 
@@ -207,7 +211,7 @@ check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-wbuf check-slvt check-flat $(foreach level,$(LEVELS),check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+OWN_CHECKS := check-wbuf check-slvt check-flat $(foreach level,$(LEVELS),check-vt-$(level) check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
@@ -345,7 +349,10 @@ check-slvt-final: flow-final
 	python3 flow/check_slvt.py $(foreach level,$(LEVELS),$(level)=$(FINAL_DIR)/$(level)/$(FINAL_STAGE).def)
 
 define final_check_rules
-.PHONY: check-floorplan-$(1)-final check-reset-$(1)-final check-scan-$(1)-final
+.PHONY: check-floorplan-$(1)-final check-reset-$(1)-final check-scan-$(1)-final check-vt-$(1)-final
+check-vt-$(1)-final: flow-$(1)-final
+	python3 flow/check_vt.py $(FINAL_DIR)/$(1)/8_drt.def $(FINAL_DIR)/$(1)/8_vt.def
+
 check-floorplan-$(1)-final: place-$(1)-final
 	python3 flow/check_floorplan.py $(1) $(FINAL_DIR)/$(1)/$(PLACED_STAGE).def --target $(call final_target,$(1)) --base build/$(1)
 
@@ -359,7 +366,7 @@ check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_check_rules,$(level))))
 
-FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
+FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-vt-$(level)-final check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
 
 # Final sign-off, bench and early check, each with its own configuration.
 define final_signoff_rules

@@ -1,5 +1,5 @@
 source flow/late_common.tcl
-open_late_stage 8_drt placement
+open_late_stage 8_vt placement
 
 set block [ord::get_db_block]
 

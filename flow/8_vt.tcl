@@ -1,5 +1,32 @@
 source flow/late_common.tcl
 
+# PORT GUARD
+# A partition's port paths are also the top's, which is timed against this partition's views.
+# Once the steer had spent its dispatch inputs' slack down to this stage's margin, the top read
+# that path 9.5 ps worse at sign-off than in its flow (-3.2 ps against +6.3), and in release
+# 1.0.1 the top's flow stood up to 14.2 ps above sign-off at an endpoint under 100 ps. So a
+# partition's port paths keep 20 ps more than its other paths: the stage times them against
+# budgets made that much tighter. The partition's own constraints stay as they are.
+set port_guard 0.0
+if {![llength $partition_stack]} {
+    set port_guard 20.0
+    set channel [open $sdc_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set tightened {}
+    foreach line $lines {
+        if {[regexp {^(\s*set_(?:input|output)_delay\s.*-max\s+)([0-9.]+)(\s.*)$} $line - head value tail]} {
+            set line "$head[expr {$value + $port_guard}]$tail"
+        }
+        lappend tightened $line
+    }
+    set own_sdc_file $sdc_file
+    set sdc_file $build_dir/8_vt_ports.sdc
+    set channel [open $sdc_file w]
+    puts $channel [join $tightened \n]
+    close $channel
+}
+
 # The routed database with its extracted wires at every corner. The constraints are read again
 # once the wires are in, since the port budgets count from the clock arrival that they give.
 read_corner_libraries
@@ -369,7 +396,7 @@ puts [format "leakage at TT %.4f mW before, %.4f mW after" $leakage_before $leak
 puts "[expr {[clock seconds] - $swap_start}] s of swaps"
 
 set setup_end [worst_slack -max -corner $slow_corner]
-set setup_floor [expr {max(0.0, min($vt_margin, $setup_start) - 0.001)}]
+set setup_floor [expr {min($vt_margin, $setup_start) - 0.001}]
 set hold_end_slow [worst_slack -min -corner $slow_corner]
 set hold_end_fast [worst_slack -min -corner $fast_corner]
 set breaches {}
@@ -396,6 +423,14 @@ if {[llength $breaches]} {
 save_stage 8_vt
 
 # REPORTS
-report_corners 8_vt [list slvt_pct_before [format %.1f $slvt_before] cells_to_lvt $to_lvt cells_to_rvt $to_rvt \
+# Against the partition's own budgets, where no setup may miss.
+if {$port_guard > 0} {
+    set sdc_file $own_sdc_file
+    read_late_constraints
+}
+if {[worst_slack -max -corner $slow_corner] < 0.0} {
+    error [format "setup at SS %.2f ps against the level's own constraints" [worst_slack -max -corner $slow_corner]]
+}
+report_corners 8_vt [list port_guard_ps $port_guard slvt_pct_before [format %.1f $slvt_before] cells_to_lvt $to_lvt cells_to_rvt $to_rvt \
     vt_margin_ps $vt_margin leakage_tt_mw_before [format %.4f $leakage_before] \
     leakage_tt_mw_after [format %.4f $leakage_after]]

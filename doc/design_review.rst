@@ -307,3 +307,82 @@ Runs named ``test=...`` are runs of the top-level testbench.
        tags, 64 comparisons.
      - run record Final revision on the frozen floorplan: 32,487 cells, 55.7% of the frozen
        core, +11.2 ps after routing
+
+Power recovery (release 1.1)
+----------------------------
+
+The plan's power recovery (Lunenburg-ISQ design plan, sections Waiting buffer, SRAM clocks and
+Cells) was reviewed after release 1.0.1 was signed off, by working cases through it against the
+requirements and the whole plan. Rows P1 to P5 come from that review; the plan carries the fixes.
+The review also found these sound: a gated write is never lost (four consecutive entries always
+fall in four SRAM banks), full and wrap-around writes, the refill rate with a registered read
+decision, scan shift (the gates' test enable on ``scan_en``, SRAM contents not kept across shift,
+as at base), the register-port and core resets, and the SRAM read path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A naive "read the look-ahead once" captures the previous lap's word. Second lap, only entry
+       5 in the buffer, in slot 1: slot 1 reads entry 9's word in cycle 42 and holds last lap's
+       micro-op; the tail writes the new entry 9 in 44 and no read follows; when entry 5 leaves,
+       slot 1 takes the old micro-op, which issues a second time, and the new entry 9 never
+       issues. After reset the word is unwritten.
+     - serious
+     - The base's fetch condition stays (the entry is in the buffer, written at an earlier edge),
+       and each SRAM bank keeps a record of the entry that its output holds (word, lap bit, valid
+       bit cleared by reset and by any write to the word); a fetch reads unless the record names
+       its entry.
+     - ``check-wbuf`` (the buffer against release 1.0.1's at its ports, random traffic with
+       wrap-around, full and empty, core resets in mid-traffic) and ``check-wbuf-naive`` (fails on
+       the naive rule), both in CI; the locked testbench at every level of both revisions in the
+       release 1.1 sign-off runs
+   * - P2
+     - In the final revision a load tag reaches a head-window entry through the scoreboard. If the
+       scoreboard returned no shadow, the entry would be released unshadowed and a cancel two
+       cycles later would miss it.
+     - none in the design
+     - The final scoreboard returns a shadow with every read and undoes a cancelled load's set
+       (rows F3 and F4); the read rule leaves that path and the final patch as they are.
+     - ``make final-src`` applies the final patch with no fuzz; ``cancel_rewake`` head-window rounds
+       in the final revision's locked bench (sign-off of ``isq_steer_final`` and ``isq_top_final``)
+   * - P3
+     - The threshold stage could swap clock-network cells. An SRAM bank's gate or a clock buffer
+       above it moved to a slower flavour passes setup at SS but delays the SRAM clock, and hold at
+       its inputs at FF loses the added delay; the partition's insertion delay also moves after
+       the top has balanced it.
+     - moderate
+     - Clock-network cells (gates, clock buffers and inverters, anything on a clock net other than
+       a register's clock pin) keep their flavour; hold at SS and FF and the skew figures are run
+       after the stage.
+     - ``check-vt`` on every level of both revisions (no clock cell changed master, wiring
+       identical); sign-off of every level; ``check-flat`` and ``check-flat-final`` skew
+   * - P4
+     - Threshold stages at two levels can spend one cross-boundary path's slack twice: with the top
+       timed against a stale partition view and the partition against its input budget, each
+       level ends at 0 ps and the flat path fails. The load-tag, wakeup and dispatch buses are
+       exposed.
+     - moderate
+     - The partitions' stages run first and their views are rebuilt before the top is laid out
+       (the top's floorplan reads them); a partition keeps within its port budgets and keeps 20 ps
+       more on its port paths than elsewhere, since a first pass that spent the steer's dispatch
+       inputs down to the stage's margin left the top at -3.2 ps at sign-off; flat timing gates
+       the result.
+     - ``check-flat`` and ``check-flat-final``; the top's sign-off; the SLVT table of the runs
+       record Power recovery
+   * - P5
+     - The plan expected each gated SRAM at or below 1.5 mW, but a gated clock pin still costs about
+       2.4 mW at full duty, so an SRAM draws about 1.2 mW per buffered micro-op a cycle plus
+       0.13 mW of leakage, and with the Liberty power alone a gated SRAM could count less than the
+       specification's 1.5 mW in the IR check.
+     - minor
+     - No fixed per-SRAM aim; the records give each SRAM bank's read and write duty in the
+       workload, and the steer's limits add the 1.5 mW to each SRAM's Liberty power.
+     - the steer's and the top's power and IR sign-off; the duty table of the runs record Power
+       recovery (``flow/sram_duty.py``)

@@ -80,8 +80,11 @@ which has four chain segments (``scan_in`` on its north edge, ``scan_out`` on it
 they pick up the top's core flops in the channels. Chain 4 runs on ``cfg_clk`` through the register
 port's ``cfg_clk`` side. The SRAMs are not scanned.
 
-Clock gating is used where a wide register loads rarely. Each bank entry's payload loads only on
-allocation, behind its own ``isq_clock_gate``, whose test enable is ``scan_en``.
+Clock gating is used where a wide register loads rarely, and on the SRAMs. Each bank entry's
+payload loads only on allocation, behind its own ``isq_clock_gate``, whose test enable is
+``scan_en``. Each SRAM bank of the waiting buffer has two gates of its own, one on its read clock
+enabled by its read enable and one on its write clock enabled by its write enable (see Waiting
+buffer and SRAM clocks).
 
 Resets
 ------
@@ -212,6 +215,27 @@ wakeup tags. Entries leave from the head in order once either source is ready, u
 into a release register with two lanes of its own. Steering takes four new and two released
 micro-ops in the same cycle, so a buffered micro-op costs dispatch no slot and the dispatch bus has
 six slots.
+
+A slot fetches its own entry when empty and the entry four on when loaded, and only an entry that
+is in the buffer, written at an earlier edge. Up to release 1.0.1 every fetch read the SRAM bank,
+so a loaded slot read the same look-ahead word in every cycle. From release 1.1 a fetch reads only
+if the SRAM bank's output does not hold the entry already. Each SRAM bank keeps a record of the
+entry that its output holds: the word, the lap bit of the entry index (a head pointer bit above
+the seven index bits) and a valid bit. A read sets it; reset clears it, and so does any write to
+that word, also in the cycle of the read, since the read then returns the old word. A fetch whose
+entry the record names takes the held word in the same cycle in which a read would have delivered
+it, so nothing changes at the buffer's ports. The fetch condition stays as it was: a rule that read
+a look-ahead word once, before the tail had written it, would keep the previous lap's micro-op (or
+an unwritten word after reset) and release it in place of the new one. The final revision's
+head-window shadows come with the word and from the scoreboard's reads, which the rule does not
+touch, and the final patch applies unchanged.
+
+The read clock of each SRAM bank is gated by that read enable and its write clock by its write
+enable. The write enable is used as it is. It comes late in the cycle from the
+steering decision, but the gates sit early in the tree (see SRAM clocks), and the enables of the
+eight gates kept 72 ps or more of setup slack at SS in the routed steer. An earlier enable that covers it, such as the stage-2 slots that have two
+unready sources before this cycle's wakeups, would clock the write port in nearly every cycle of
+sustained dispatch.
 
 Reserved entry
 ~~~~~~~~~~~~~~
@@ -468,6 +492,20 @@ the clock-gating setup and hold check in the slack. The flat-timing report still
 figure that counts the gates' clock pins as capture points (``report_clock_skew``), marked as not
 held to the target.
 
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs sit only in the steer. Each SRAM bank's two gates (``u_rgate``, ``u_wgate`` in
+``isq_wbuf_ram``) take the clock from the net that feeds the tree buffer above the leaf buffer
+nearest to the middle of their SRAM pins, and each drives one clock buffer at each of its two
+SRAMs, which stand in opposite columns. A gate and a buffer thus stand where the tree has two
+buffers, and the SRAM pins are clocked at the flops' leaf level. The gates are sized up to ICGx4
+in the clock-tree step, since the smallest gate took 110 ps across the strip. The RTL ties their
+test enable low, because the steer's waiting-buffer instance is fixed by the final revision's
+patch and carries no ``scan_en``; the scan insertion joins it to ``scan_en`` with the scan flops'
+scan enables, so the SRAMs are clocked in shift as before (their contents are not kept across
+shift).
+
 Power grid
 ~~~~~~~~~~
 
@@ -578,6 +616,31 @@ Cells
 
 LVT is used throughout and is not limited. SLVT goes only where LVT misses, and is held to at most
 25% of the cells of each level and of the whole block.
+
+From release 1.1 a stage after detailed routing (``8_vt``, at every level of both revisions) moves
+cells to a slower flavour where their paths can spare it: SLVT to LVT first, then LVT to RVT. The
+flavours share footprints and pin shapes, so only masters change and no wire moves; ``check-vt``
+compares the DEFs before and after. Each round swaps the half of the candidates with the most
+setup slack at SS (with the 5% derate and 30 ps uncertainty), then undoes every swap on a path that
+has fallen under the margin or on an endpoint under the margins that has lost slack; where no cell
+explains a loss, the batch is tried again in halves. The margins:
+
+* 10 ps in a partition: twice the most by which the flow's routed slack stood above sign-off's at
+  any endpoint of a partition in release 1.0.1 (4.1 ps, on a scan input of the final bank).
+* 50 ps at the top, whose flow times its paths into the partitions against their views and read
+  up to 48 ps above sign-off there.
+* 20 ps more on a partition's port paths. Without it the steer spent its dispatch inputs' slack
+  down to 10 ps and the top, timed against the rebuilt view, read -3.2 ps there at sign-off
+  against +6.3 ps in its flow. The stage times the port paths against budgets tightened by 20 ps
+  and leaves the partition's constraints as they are.
+
+Clock-network cells (gates, clock buffers and inverters, and any cell with a pin on a clock net
+other than a register's clock pin) are never swapped, since a slower gate above an SRAM moves hold
+at its inputs and the partition's insertion delay. Hold at SS and FF may not fall where it was
+under the flow's 15 ps hold margin, no new slew or capacitance miss may appear, and the stage fails
+otherwise. The partitions' stages run before their views are written, and the top is laid out on
+those views, so the top's own stage sees what the partitions spent. Flat timing and skew are run
+on the result. The aim is at most 20% SLVT in every level; the cap stays 25%.
 
 Measured
 --------

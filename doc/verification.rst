@@ -192,6 +192,13 @@ or report section, an unparsed line, a crash or a time-out).
        orientation and scan chains.
    * - IR per level
      - Static IR drop within 2% at the top and 1% in each partition, so the sum stays within 3%.
+   * - waiting-buffer comparison
+     - The waiting buffer and release 1.0.1's, side by side on the same inputs, give the same value
+       on every output in every cycle (``check-wbuf``), and the naive read-once buffer fails it
+       (``check-wbuf-naive``).
+   * - threshold recovery
+     - The routed DEF after the recovery stage differs from the one before only in masters of one
+       footprint, no clock cell changes master, and the wiring is identical (``check-vt``).
 
 CI runs, for both revisions side by side, the testbench with mutants at every level and coverage
 at the top (``signoff run --only lock,design,bench,...``), the early check on every level, the
@@ -291,6 +298,40 @@ Two survivors of release 1.0 were observable and are now caught. An age-matrix b
 (entry 18 older than entry 10) stuck at 0 at the top is caught since the ``disable`` case meets
 every ordered pair of entries in every bank. The final steer's head-window kept bit and its shadow
 are caught by the head-window rounds of ``cancel_rewake``.
+
+Waiting-buffer comparison
+-------------------------
+
+Release 1.1 changes the waiting buffer's reads (see Waiting buffer in the Lunenburg-ISQ design
+plan), and the change must not show at the buffer's ports. ``tests/wbuf/wbuf_compare_tb.sv`` drives
+the new buffer and release 1.0.1's (``tests/wbuf/isq_wbuf_r101.sv``, written from commit
+``66e77bf`` by ``tests/wbuf/make_reference.sh``) with the same inputs and compares every output in
+every cycle, four-state, from the end of the first reset. The traffic keeps to the steer's rules: a
+slot is written only with room, a held group writes the same or fewer slots again, and the tail
+moves only when the group is placed. Its phases fill the buffer and hold it full, drain it, run the
+head just behind the tail and wrap the 128 entries many times, and a core reset of 1 to 32 cycles
+falls in mid-traffic every 800 to 5,800 cycles, with a group written in the first cycle after it.
+The bench also keeps the written entries in order, so that an entry released twice or skipped
+fails even if both buffers did it, and it counts each SRAM bank's reads in both and fails if the
+new buffer reads more.
+
+``make check-wbuf`` runs four seeds of 40,000 cycles each (about 2 s). In the run of
+``tools/wbuf_compare.sh`` on the committed RTL, the seeds wrote 10,555 to 13,877 entries over 77 to
+104 laps with 9 to 11 resets, and the new buffer made 9,830 to 13,083 SRAM reads against 111,641 to
+127,534 of release 1.0.1's, 88.6% to 92.3% fewer. ``make check-wbuf-naive`` runs the same bench on
+``tests/wbuf/isq_wbuf_naive.sv``, a buffer that reads each look-ahead word once, whether or not its
+entry is in the buffer yet, and keeps it without lap bit or write clear. It fails on all four seeds
+(cycles 4, 225, 53 and 5, an unwritten word released after the first reset), and the check passes
+only on such a reported mismatch. A scratch copy that could go wrong only after the head had
+wrapped was caught on all of eight seeds, between cycles 559 and 6,051, mostly with the previous
+lap's micro-op.
+
+Two weaknesses are known. While reads are limited to entries in the buffer, each SRAM bank reads
+every fourth entry in order between resets, so the lap bit and the write clear of the record never
+decide a read. A record with neither passed eight seeds with the same read counts, and one without
+the reset clear as well was caught on only three of eight seeds. The bench's ``write_ready`` is
+sometimes non-zero, which the steer never sends, and the comparison is by simulation only, with no
+proof.
 
 Not run
 -------

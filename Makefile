@@ -190,7 +190,23 @@ handoff: flow flow-final final-src
 # them, with the SLVT share, a four-state reset simulation and a scan flush.
 .PHONY: check-floorplan check-slvt
 check-floorplan: place-isq_bank
-	python3 flow/check_floorplan.py isq_bank $(placed_odb_isq_bank)
+	python3 flow/check_floorplan.py isq_bank $(placed_odb_isq_bank) --frozen $(FROZEN_DIR)
+
+# FROZEN FLOORPLAN
+# From release 1.1 every level keeps release 1.0.1's outline, rows, pins, taps, SRAM and partition
+# places and supply grid, held as digests in flow/frozen, which this target wrote from that
+# release's build (FROZEN_BUILD, a build of commit 66e77bf). The steer's starting utilization
+# of 53% sized that outline; the RTL of release 1.1 reads 54.19% on it, so the steer has no
+# target now, as the final revision has none.
+FROZEN_DIR     := flow/frozen
+FROZEN_RELEASE := release 1.0.1 (66e77bf)
+BASE_TARGETS   := isq_steer=0
+
+.PHONY: frozen-prints
+frozen-prints:
+	@test -n "$(FROZEN_BUILD)" || { echo "FROZEN_BUILD names no build"; exit 1; }
+	for level in $(LEVELS); do python3 flow/check_floorplan.py $$level $(FROZEN_BUILD)/$$level/$(PLACED_STAGE).def \
+		--write-frozen "$(FROZEN_RELEASE)" $(FROZEN_DIR) || exit 1; done
 
 check-slvt: flow
 	python3 flow/check_slvt.py
@@ -201,7 +217,8 @@ check-vt-$(1): flow-$(1)
 	python3 flow/check_vt.py build/$(1)/8_drt.def build/$(1)/8_vt.def
 
 check-floorplan-$(1): place-$(1)
-	python3 flow/check_floorplan.py $(1) $$(placed_odb_$(1))
+	python3 flow/check_floorplan.py $(1) $$(placed_odb_$(1)) --frozen $(FROZEN_DIR) \
+		$(if $(filter $(1)=%,$(BASE_TARGETS)),--target $(patsubst $(1)=%,%,$(filter $(1)=%,$(BASE_TARGETS))))
 
 check-reset-$(1): synth
 	bash tools/reset_x.sh $(1) netlist

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -286,10 +288,13 @@ def special_nets(path):
     # The supply nets' statements, with their wiring, as written.
     statements = []
     inside = False
+    # A section's END line has no semicolon, so it opens the statement that follows it.
     for statement in def_statements(path):
-        if statement.startswith("SPECIALNETS "):
+        if re.search(r"(^|\s)SPECIALNETS \d+$", statement):
             inside = True
-        elif statement.startswith("END SPECIALNETS"):
+        elif inside and re.match(r"^END SPECIALNETS\b", statement):
+            if not statements:
+                raise Miss(f"{path}: an empty SPECIALNETS section")
             return statements
         elif inside:
             statements.append(statement)
@@ -726,12 +731,53 @@ def check_frozen(path, base_path, masters, tap_cell):
         passed("supply grid equal to the base")
 
 
+# A frozen floorplan kept as digests: each item's count and the sha256 of its sorted values, so a
+# layout can be held to a release whose build is gone.
+def frozen_items(path, masters, tap_cell):
+    layout = read_def(path)
+
+    def pin_place(pin):
+        return (pin["direction"], pin["use"], sorted(pin["shapes"]))
+
+    def fixed(keep):
+        return {name: value for name, value in layout["components"].items() if keep(value[0])}
+
+    items = {
+        "outline": [layout["die"]],
+        "rows": sorted(layout["rows"]),
+        "pins": sorted((name, pin_place(pin)) for name, pin in layout["pins"].items()),
+        "SRAMs and partitions": sorted(fixed(lambda master: masters.get(master, {}).get("class", "").startswith("BLOCK")).items()),
+        "taps": sorted(fixed(lambda master: master == tap_cell).items()),
+        "supply grid": special_nets(path),
+    }
+    return {item: {"count": len(values), "sha256": hashlib.sha256(repr(values).encode()).hexdigest()}
+            for item, values in items.items()}
+
+
+def check_frozen_prints(path, print_path, masters, tap_cell):
+    with open(print_path) as channel:
+        frozen = json.load(channel)
+    ours = frozen_items(path, masters, tap_cell)
+    if sorted(frozen["items"]) != sorted(ours):
+        raise Miss(f"{print_path} holds other items than {sorted(ours)}")
+    if not frozen["items"]["taps"]["count"]:
+        fail(f"no taps in {print_path}")
+    for item, value in ours.items():
+        if value != frozen["items"][item]:
+            fail(f"{item} differ from {frozen['release']} ({value['count']} against {frozen['items'][item]['count']})")
+        else:
+            passed(f"{item} ({value['count']}) equal to {frozen['release']}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("placed", nargs="?", help="placed DEF, by default the level's own")
     parser.add_argument("--target", type=float, help="utilization target in percent, in place of the settings'")
     parser.add_argument("--base", help="the base revision's build folder, whose floorplan this layout keeps")
+    parser.add_argument("--frozen", help="folder of a release's floorplan digests (LEVEL_STAGE.json) that this layout keeps")
+    parser.add_argument("--write-frozen", nargs=2, metavar=("RELEASE", "FOLDER"),
+                        help="write this build's floorplan digests for RELEASE into FOLDER, and check nothing")
     args = parser.parse_args()
     design = args.design
     if design not in PIN_SIDES:
@@ -751,6 +797,18 @@ def main():
         floorplan = read_def(build_dir / "2_scan_swap.def")
         if design == "isq_top":
             placed["bank_height"] = round(masters["isq_bank"]["size"][1] * placed["dbu"])
+        tap_cell = settings.get("tap_cell", "TAPCELL_ASAP7_75t_R")
+        if args.write_frozen:
+            release, folder = args.write_frozen
+            for path in (placed_path, build_dir / "9_finish.def"):
+                out = Path(folder) / f"{design}_{path.stem}.json"
+                with open(out, "w") as channel:
+                    json.dump({"release": release, "level": design, "stage": path.stem,
+                               "written_by": "flow/check_floorplan.py --write-frozen",
+                               "items": frozen_items(path, masters, tap_cell)}, channel, indent=1)
+                    channel.write("\n")
+                print(f"wrote {out}")
+            return 0
         if args.target is not None:
             settings["utilization_target"] = str(args.target)
         check_utilization(design, floorplan, placed, masters, settings)
@@ -760,6 +818,10 @@ def main():
         check_partitions(placed, masters, settings)
         check_chains(design, placed, masters, settings)
         check_layers(design, settings)
+        if args.frozen:
+            for path in (placed_path, build_dir / "9_finish.def"):
+                if path.is_file() or path == placed_path:
+                    check_frozen_prints(path, Path(args.frozen) / f"{design}_{path.stem}.json", masters, tap_cell)
         if args.base:
             for path in (placed_path, build_dir / "9_finish.def"):
                 if path.is_file() or path == placed_path:

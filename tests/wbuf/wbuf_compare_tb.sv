@@ -463,6 +463,11 @@ module wbuf_compare_tb;
       if (new_reads[b] > old_reads[b]) begin
         stop($sformatf("SRAM bank %0d read more often than in release 1.0.1", b));
       end
+      // A loaded slot's look-ahead is read once, so each bank must save most reads.
+      if (2 * new_reads[b] > old_reads[b]) begin
+        stop($sformatf("SRAM bank %0d saved under half of release 1.0.1's reads (%0d of %0d)",
+                       b, new_reads[b], old_reads[b]));
+      end
     end
     if (laps < 2 || resets < 2) begin
       stop($sformatf("traffic too thin: %0d laps, %0d resets", laps, resets));

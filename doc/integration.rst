@@ -127,9 +127,14 @@ Power
   grid).
 * Static IR drop inside the block is within 3% per rail, measured from those sites as ideal
   sources. The drop of the core's grid up to the sites is outside this figure.
-* The SRAMs count the power of their Liberty view, about 5 mW each in the workload, as the
-  specification's limits say, with nothing added. The top counts each partition with the power of
-  its own sign-off run, so its drop holds the whole block's current.
+* From release 1.1 each SRAM bank's read and write clocks are gated by its enables, so an SRAM
+  draws clock power only in the cycles in which it is read or written (2.63% of the cycles each
+  in the sustained workload). The power and IR figures add the specification's 1.5 mW to each
+  SRAM's Liberty power, 12 mW in all, as the steer's limits say; the runs record Power recovery
+  gives each figure with and without it. The top counts each partition with the power of its own
+  sign-off run, so its drop holds the whole block's current.
+* The SRAM gates' test enable is ``scan_en``, so the SRAMs are clocked in shift; their contents
+  are not kept across shift.
 
 Hand-off views
 --------------

@@ -284,15 +284,24 @@ keeps a cancelled bus source) and stopped on each, the first two of which the ot
 head-window rounds stopped on three changes of the model's kept bit and shadow that the earlier
 files pass.
 
-The mutants that survive in the sign-off runs of release 1.0.1 are all of the kinds listed above,
-which change no output under legal traffic:
+The mutants that survive in the sign-off runs of release 1.1 (run 18) are all of the kinds listed
+above, which change no output under legal traffic:
 
 * Bank, both revisions: the reset values of an entry's source tags and port, which its write
   loads together with the valid bit.
 * Steer, both revisions: ``lane0_ok`` stuck at 1 and ``active[1]`` inverted in the lanes' term of
-  a mixed group, the lane bit of ``pref_cand`` and the third slot in ``mixed``. At base also a
-  waiting-buffer SRAM bank written in every cycle (``wen`` stuck at 1).
-* Top: at base the same SRAM write, and none in the final revision.
+  a mixed group, the lane bit of ``pref_cand`` and the third slot in ``mixed``; the waiting
+  buffer's record update of SRAM bank 2 stuck off (``fetch[2]`` as its condition), which leaves
+  the record empty so that the bank reads at every fetch as in release 1.0.1. At base also SRAM
+  bank 3 written in every cycle (``wen`` stuck at 1), beyond the tail.
+* Top: none at base. In the final revision the reset of the scoreboard's recent load tags
+  (``rst_n_q`` stuck at 1 in that register's reset), which are read only under their valid bits,
+  which reset does clear.
+
+The record-update survivor changes only how often an SRAM bank is read, which the locked testbench
+cannot see at the ports. ``check-wbuf`` now fails it: every SRAM bank must save at least half of
+release 1.0.1's reads, and a copy of the buffer with that mutant read 31,852 of 31,852 times in
+bank 2 (seed 1).
 
 Two survivors of release 1.0 were observable and are now caught. An age-matrix bit of bank 1
 (entry 18 older than entry 10) stuck at 0 at the top is caught since the ``disable`` case meets

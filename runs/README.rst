@@ -41,7 +41,25 @@ the cause and the fix.
 13 release 1.0.1, final               isq_bank   sign-off        +10.3     0         +12.2      12   0
 13                                    isq_steer  sign-off        +31.5     0         +13.1      3    0
 13                                    isq_top    sign-off        +47.8     0         +14.6      0    0
+14 steer SRAM clock gates, first hook  isq_steer  GDS             +16.0     0         +13.2           0    Power recovery
+15 gates above the leaf, ICGx4        isq_steer  GDS             +22.3     0         +13.2      13   0    Power recovery
+16 threshold stage, 10 / 50 ps        isq_bank   threshold       +10.0     0         +13.0      2    0    Power recovery
+16                                    isq_steer  threshold       +10.1     0         +13.2      13   0
+16                                    isq_top    sign-off slack  -3.2      -3.2      +15.0      0    0
+17 port paths keep 20 ps more         isq_top    sign-off slack  +40.5     0         +14.9      0    0    Power recovery
+17                                    isq_top f  sign-off slack  +45.2     0         +11.2      0    0
+18 release 1.1, base                  isq_bank   sign-off        +10.4     0         +12.3      2    0    Power recovery
+18                                    isq_steer  sign-off        +24.2     0         +12.3      13   0
+18                                    isq_top    sign-off        +40.5     0         +14.9      0    0
+18 release 1.1, final                 isq_bank   sign-off        +10.3     0         +12.2      12   0
+18                                    isq_steer  sign-off        +28.3     0         +12.3      19   0
+18                                    isq_top    sign-off        +45.2     0         +11.2      0    0
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
+
+Rows 14 to 18 are release 1.1's (runs record Power recovery). Row 14's overflow was not kept, and
+row 17's ``isq_top f`` is the final revision's top. Run 16's top was judged only by the sign-off
+command's slack check, which failed it; run 17 changed only the threshold stage, and run 18
+rebuilt every level from a clean checkout with the same DEFs as run 17.
 
 Areas at the last stage of runs 4 to 8: bank 3,049.7 um2, steer 5,393.5 um2 (run 4) and
 5,414.6 um2 (run 6), top 33,940.7 um2 with the partitions' outlines counted as cells (run 8).

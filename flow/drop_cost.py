@@ -43,7 +43,8 @@ def worst_path(checks, name):
 def level_row(signoff_dir, build_root, level, suffix):
     verdict, figures, checks = report(signoff_dir, level + suffix)
     placed = stage_figures(Path(build_root) / level / "5_place.rpt")
-    routed = stage_figures(Path(build_root) / level / "8_drt.rpt")
+    # The last routed stage, after the threshold recovery.
+    routed = stage_figures(Path(build_root) / level / "8_vt.rpt")
     need = ("synth_cells", "placed_cells", "cell_area_um2", "utilisation_pct", "setup_slack_func_SS_ns",
             "hold_slack_func_SS_ns", "hold_slack_func_FF_ns", "power_mw", "ir_drop_pct", "wire_length_um")
     for key in need:
@@ -54,7 +55,7 @@ def level_row(signoff_dir, build_root, level, suffix):
             raise Missing(f"{level}{suffix}: no {key} in 5_place.rpt")
     for key in ("setup_tns_ps_SS", "slvt_pct"):
         if key not in routed:
-            raise Missing(f"{level}{suffix}: no {key} in 8_drt.rpt")
+            raise Missing(f"{level}{suffix}: no {key} in 8_vt.rpt")
     return {
         "verdict": verdict,
         "synthesized cells": f"{figures['synth_cells']:,}",

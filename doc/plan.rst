@@ -506,6 +506,20 @@ patch and carries no ``scan_en``; the scan insertion joins it to ``scan_en`` wit
 scan enables, so the SRAMs are clocked in shift as before (their contents are not kept across
 shift).
 
+Power
+~~~~~
+
+Power is judged in the sustained workload at TT (the testbench's ``workload`` run). Until release
+1.0.1 the eight SRAMs were most of it (39.8 mW of the block's 84.3 mW), since their Liberty view
+charges 1.345 pJ on every edge of ``rclk`` and ``wclk``, 2.42 mW a clock pin at 900 MHz, whether
+they are read or written or not. From release 1.1 their clocks run only in the cycles of an access
+(see Waiting buffer and SRAM clocks), so an SRAM costs about 4.8 mW times its access duty plus its
+leakage, and each SRAM bank is read once for each buffered micro-op. The specification's 1.5 mW a
+SRAM is added to each SRAM's Liberty power in the steer's power and IR checks, so that a gated SRAM
+never counts less; the records give every power figure with and without those 12 mW, and each
+SRAM bank's read and write duty in the workload. Leakage is cut by the threshold stage (see
+Cells), and clock gates on the bank entries' payloads keep their clock power down.
+
 Power grid
 ~~~~~~~~~~
 

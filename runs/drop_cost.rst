@@ -3,14 +3,14 @@ Drop cost of the final revision
 
 The final RTL drop makes load-tag wakeups speculative for two cycles. It was built as an ECO on the
 frozen base: the same outlines, pins, partition places, SRAM places and supply grid, each level
-synthesized from the patched RTL and laid out on its base floorplan database. The figures below come
-from the sign-off of release 1.0.1 (``make -k signoff SIGNOFF_FLAGS=--record`` in a clean checkout
-of commit ``fcfcd3a``, run 13), which built and judged both revisions. Its layouts are
-byte-identical to those of release 1.0, and the steer and the top now count the SRAMs at their
-Liberty view's power. The tables are written by ``flow/drop_cost.py`` from the sign-off reports
-(``build/signoff-runs``) of the ``--release`` run that followed on the same build with the same
-figures, and from the stage reports (``5_place.rpt`` after placement, ``8_drt.rpt`` after detailed
-route), and pasted here.
+synthesized from the patched RTL and laid out on its base floorplan database. The figures below are release 1.1's, so that both revisions come from one release: the sign-off
+reports of the ``--release`` run of release 1.1 (run 18's build, figures equal to its record) and
+the stage reports of that build (``5_place.rpt`` after placement, ``8_vt.rpt`` after routing and
+the threshold stage), written by ``flow/drop_cost.py`` and pasted here. Power counts the 12 mW
+that the steer's limits add to its SRAMs in both revisions. The prose on cause and fix was written
+for release 1.0.1 and still holds; the bank's SLVT share after the threshold stage is 15.2% at
+base and 21.3% final (24.9% in release 1.0.1), and the list below the tables gives release 1.0.1's
+changes.
 
 Cause and fix
 -------------
@@ -58,9 +58,9 @@ placed WNS / TNS at SS (ps)   +20.9 / 0.0    +20.0 / 0.0
 setup at SS (ps)              +10.4          +10.3
 setup TNS at SS, routed (ps)  0.0            0.0
 hold at SS / FF (ps)          +29.6 / +12.3  +34.2 / +12.2
-SLVT share (%)                23.7           24.9
-power in the workload (mW)    6.87           7.60
-IR drop (%)                   0.31           0.36
+SLVT share (%)                15.3           21.3
+power in the workload (mW)    6.72           7.51
+IR drop (%)                   0.30           0.35
 wire length (mm)              182.9          213.0
 ============================  =============  =============
 
@@ -73,21 +73,21 @@ isq_steer
 figure                        base           final
 ============================  =============  =============
 verdict                       PASS           PASS
-synthesized cells             30,673         32,479
-placed cells                  36,607         38,763
-cell area (um2)               4,555          4,765
-utilization (%)               58.8           61.1
-placed WNS / TNS at SS (ps)   +49.6 / 0.0    +56.5 / 0.0
-setup at SS (ps)              +26.1          +31.5
+synthesized cells             30,723         32,723
+placed cells                  36,770         38,965
+cell area (um2)               4,608          4,866
+utilization (%)               59.4           62.2
+placed WNS / TNS at SS (ps)   +44.1 / 0.0    +55.9 / 0.0
+setup at SS (ps)              +24.2          +28.3
 setup TNS at SS, routed (ps)  0.0            0.0
-hold at SS / FF (ps)          +33.3 / +11.4  +34.3 / +13.1
-SLVT share (%)                11.6           16.6
-power in the workload (mW)    51.90          52.74
-IR drop (%)                   0.84           0.74
-wire length (mm)              341.9          341.8
+hold at SS / FF (ps)          +30.3 / +12.3  +35.8 / +12.3
+SLVT share (%)                10.9           8.4
+power in the workload (mW)    26.15          27.21
+IR drop (%)                   0.53           0.48
+wire length (mm)              340.7          360.4
 ============================  =============  =============
 
-Worst setup path at SS: base ``credit[6] to alloc_port_q[5]$_SDFF_PP0_/D``, final ``credit[18] to alloc_port_q[5]$_SDFF_PP0_/D``.
+Worst setup path at SS: base ``alloc_valid_q[16]$_SDFF_PP0_/QN to held_q[0]$_SDFF_PP0_/D``, final ``alloc_valid_q[18]$_SDFF_PP0_/QN to u_wbuf.count_q[2]$_SDFF_PP0_/D``.
 
 isq_top
 ~~~~~~~
@@ -97,20 +97,20 @@ figure                        base           final
 ============================  =============  =============
 verdict                       PASS           PASS
 synthesized cells             3,210          3,210
-placed cells                  6,137          6,123
-cell area (um2)               752            738
-utilization (%)               75.7           75.7
-placed WNS / TNS at SS (ps)   +94.9 / 0.0    +105.5 / 0.0
-setup at SS (ps)              +59.8          +47.8
+placed cells                  6,155          6,237
+cell area (um2)               762            769
+utilization (%)               75.7           75.8
+placed WNS / TNS at SS (ps)   +80.9 / 0.0    +73.9 / 0.0
+setup at SS (ps)              +40.5          +45.2
 setup TNS at SS, routed (ps)  0.0            0.0
-hold at SS / FF (ps)          +48.7 / +14.9  +47.1 / +14.6
-SLVT share (%)                6.0            0.4
-power in the workload (mW)    84.32          87.84
-IR drop (%)                   1.62           1.62
-wire length (mm)              276.8          257.5
+hold at SS / FF (ps)          +47.0 / +14.9  +48.1 / +11.2
+SLVT share (%)                0.2            0.3
+power in the workload (mW)    57.86          62.22
+IR drop (%)                   0.97           1.07
+wire length (mm)              275.7          279.5
 ============================  =============  =============
 
-Worst setup path at SS: base ``u_credit2.credit[4]$_SDFF_PP1_/QN to u_steer/credit[14]``, final ``u_regport_core.issued_q[0]$_SDFF_PP0_/QN to u_regport_core.issued_q[31]$_SDFF_PP0_/D``.
+Worst setup path at SS: base ``u_steer/alloc_uop[416] to u_bank3/alloc_uop[416]``, final ``ld_tag[4] to u_bank3/ld_tag[4]``.
 
 strip
 ~~~~~
@@ -120,14 +120,14 @@ The top and four banks and the steer, each counted once a placement. The power i
 ==========================  =======  =======  ======
 figure                      base     final    change
 ==========================  =======  =======  ======
-placed cells                127,528  136,398  +7.0%
-cell area (um2)             17,396   18,531   +6.5%
-power in the workload (mW)  84.3     87.8     +4.2%
-wire length (mm)            1350.5   1451.4   +7.5%
+placed cells                127,709  136,714  +7.1%
+cell area (um2)             17,457   18,664   +6.9%
+power in the workload (mW)  57.9     62.2     +7.5%
+wire length (mm)            1348.1   1491.9   +10.7%
 ==========================  =======  =======  ======
 
-What changed where
-------------------
+What changed where in release 1.0.1
+-----------------------------------
 
 * The bank's utilization rose from 55.3% to 59.6% after routing (53.2% at the floorplan) and its
   wire length by 16%. Its slack stayed at +10.3 ps with the load-tag budget moved. Its SLVT share

@@ -41,7 +41,7 @@ the cause and the fix.
 13 release 1.0.1, final               isq_bank   sign-off        +10.3     0         +12.2      12   0
 13                                    isq_steer  sign-off        +31.5     0         +13.1      3    0
 13                                    isq_top    sign-off        +47.8     0         +14.6      0    0
-14 steer SRAM clock gates, first hook  isq_steer  GDS             +16.0     0         +13.2           0    Power recovery
+14 steer SRAM gates, first tree hook  isq_steer  GDS             +16.0     0         +13.2           0    Power recovery
 15 gates above the leaf, ICGx4        isq_steer  GDS             +22.3     0         +13.2      13   0    Power recovery
 16 threshold stage, 10 / 50 ps        isq_bank   threshold       +10.0     0         +13.0      2    0    Power recovery
 16                                    isq_steer  threshold       +10.1     0         +13.2      13   0

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 3_gplace
+open_stage 3_spares
 
 set block [ord::get_db_block]
 
@@ -193,6 +193,6 @@ foreach inst [instances_of SDFH*] {
         error "scan flop [$inst getName] is on no chain"
     }
 }
-check_endpoints 4_scan_stitch
+check_endpoints 4_scan_stitch {spare_*/D}
 
 save_stage 4_scan_stitch

@@ -37,6 +37,20 @@ if {$sram_master ne ""} {
     }
 }
 
+# SPARE FLOPS
+# Spread over the whole core, the spare flops would draw the tree out to every corner: at the
+# top they lengthened its wire from 2,000 to 3,500 um and its latency by 100 ps. They leave the
+# tree here and take the clock from the nearest leaf buffer once it is built. Flops of the
+# clusters in spare_balanced stay sinks of the tree, balanced with the registers that the planned
+# change makes them feed.
+set spare_flops [dict create]
+foreach inst [instances_of SDFH*] {
+    if {![regexp {^spare_([^_]+)_} [$inst getName] - tag] || $tag in $spare_balanced} continue
+    set clock_pin [$inst findITerm CLK]
+    dict set spare_flops [$inst getName] [$clock_pin getNet]
+    $clock_pin disconnect
+}
+
 # USEFUL SKEW
 # The tree charges each port path with its on-chip variation, which counts from the mean clock
 # arrival, and the registers that capture late inputs are where a partition misses. These are
@@ -154,6 +168,31 @@ proc driver_of {net} {
         }
     }
     return ""
+}
+
+set leaves [dict create]
+dict for {name root} $spare_flops {
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [leaf_drivers $root]
+    }
+    set flop [$block findInst $name]
+    lassign [[$flop findITerm CLK] getAvgXY] - x y
+    set nearest ""
+    foreach driver [dict get $leaves $root] {
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $driver
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of the tree of [$root getName] for $name"
+    }
+    [$flop findITerm CLK] connect [$nearest getNet]
+}
+if {[dict size $spare_flops]} {
+    puts "[dict size $spare_flops] spare flops clocked from their nearest leaf buffers"
 }
 
 set buffer_master [[ord::get_db] findMaster $clock_buffer]

@@ -105,7 +105,7 @@ proc swappable {inst} {
         return 0
     }
     if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $name] || [string match clkbuf_* [$inst getName]] ||
-            [string match clkload* [$inst getName]]} {
+            [string match clkload* [$inst getName]] || [string match spare_* [$inst getName]]} {
         return 0
     }
     if {[dict exists $::clock_cells [$inst getName]]} {

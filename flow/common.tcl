@@ -34,6 +34,7 @@ set macro_lib_files {}
 set macro_straps {}
 set strap_spacing {}
 set signal_wire_layers {}
+set spare_balanced {}
 source flow/$design.cfg.tcl
 
 proc read_libraries {} {

@@ -50,6 +50,9 @@ set supply_pin_layer M6
 # PLACEMENT
 set place_density 0.60              ;# the platform's density, some room over the 49% start
 
+# SPARE CELLS
+set spare_square 25.0               ;# one cluster in every square of about this side, um
+
 # SCAN
 set scan_chains {clk {0 1 2 3}}     ;# clock, then its chains from scan_in[k] to scan_out[k]
 

@@ -66,11 +66,14 @@ set supply_pin_layer M6
 # PLACEMENT
 set place_density 0.62              ;# some room over the 53% start
 
+# SPARE CELLS
+set spare_square 25.0               ;# one cluster in every square of about this side, um
+
 # SCAN
 set scan_chains {clk {0 1 2 3}}     ;# clock, then its chains from scan_in[k] to scan_out[k]
 
 # REPAIR
-set setup_margin 0                  ;# slack aimed for in timing repair, ps
+set setup_margin 10                 ;# slack aimed for in timing repair, ps: detailed routing took up to 12 ps of it on the port paths
 set write_block_views 1             ;# the top reads this partition as a block
 # Sign-off asks for a buffer at every port that switches, on a partition as well as at the top.
 set buffer_ports 1

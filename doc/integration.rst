@@ -180,3 +180,48 @@ They differ in timing views and in the load-store unit's duty after a cancel.
 * ``make handoff`` writes the base revision's views into ``build/handoff/base/LEVEL`` and the
   final revision's into ``build/handoff/final/LEVEL``, with the file names of the table above.
   The final revision's constraints are the base's with the bank's load-tag budget changed.
+
+Revision m1
+-----------
+
+Revision m1 is the final revision with the register MODE (address 0x06) added. Its bit 0,
+``SPEC_OFF``, lets the chip run the block with or without speculative load wakeup, to match the
+load-store unit. Pins, pin order, outline and the port budgets are those of the final revision.
+MODE lives on the ``cfg_clk`` side and is cleared only by ``cfg_rst_n``, so a core reset keeps it.
+
+Load-store unit mode
+~~~~~~~~~~~~~~~~~~~~
+
+========  ===============================================================================
+SPEC_OFF  load-store unit
+========  ===============================================================================
+0         speculative wakeup with replay, as in the final revision. ``ld_cancel`` acts, and
+          the unit keeps the resend duty of section Load-store unit.
+1         the replay mode that the base revision assumes. The unit sends each load tag once
+          and never again after a cancel. It may still drive ``ld_cancel`` for its own pipes,
+          because the block ignores it.
+========  ===============================================================================
+
+The bit and the unit's mode must always agree. With ``SPEC_OFF`` at 0 and the unit in replay mode,
+a cancel clears a load tag that is never sent again, and its dependents wait forever. With
+``SPEC_OFF`` at 1 and the unit speculating, the dependents of a missed load issue on stale data.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+We set the mode while the core is held in reset:
+
+1. With ``cfg_clk`` and ``clk`` running, hold ``rst_n`` and ``cfg_rst_n`` low for at least their
+   minimum times.
+2. Release ``cfg_rst_n`` and keep ``rst_n`` low.
+3. Write MODE with the value for the unit's mode. The ``cfg_clk`` side acknowledges the write
+   while the core is in reset.
+4. Read MODE back and check bit 0.
+5. Put the load-store unit into the matching mode, then release ``rst_n``.
+
+The synchronized bit reaches the cancel gate within three ``clk`` edges of the write's acknowledge,
+long before the core leaves reset. A core reset alone later needs no new MODE write, while CTRL
+returns to its reset value as in the final revision. A register-port reset alone clears MODE, and the
+block reads ``ld_cancel`` again a few ``clk`` cycles later. With the unit in replay mode, hold
+``rst_n`` low across a register-port reset and repeat steps 3 to 5. The mode is changed the same
+way, with the core in reset.

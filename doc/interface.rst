@@ -523,6 +523,71 @@ c-1, which cancels load cycle c-3, and the load tags of c-1.
   shadow bits of a buffer word are written from stage 2 and are 0, since both sources are unready
   there.
 
+Revision m1
+-----------
+
+Revision m1 is the final revision with load speculation made switchable. A new register bit,
+``SPEC_OFF``, makes the block read ``ld_cancel`` as 0, so the core can run the final revision with a
+load-store unit in the replay mode that the base revision assumes. Everything in the final revision
+holds in m1, except where this section says otherwise. The pins, the partitions and their ports are
+unchanged.
+
+MODE register
+~~~~~~~~~~~~~
+
+=======  ==========  ======  ======  =============================================================
+address  name        access  side    bits
+=======  ==========  ======  ======  =============================================================
+0x06     MODE        RW      cfg     [0] ``SPEC_OFF``, reset 0: 1 makes the block read
+                                     ``ld_cancel`` as 0
+=======  ==========  ======  ======  =============================================================
+
+A read of MODE returns ``SPEC_OFF`` in bit 0 and 0 in every other bit. A write takes bit 0 of
+``reg_wdata`` and ignores the others. MODE is answered by the ``cfg_clk`` side alone, like STATUS,
+so an access to it is acknowledged without waiting for the core, also while the core is in reset.
+A write takes effect at the ``cfg_clk`` edge at which its ``reg_ack`` rises. Addresses 0x07 to 0x3F
+are still unlisted: they read 0 and ignore writes.
+
+Cancel gate
+~~~~~~~~~~~
+
+``SPEC_OFF`` crosses to ``clk`` through a two-flop synchronizer without reset. The top gates
+``ld_cancel`` with the synchronized bit once, ahead of the banks, the steer partition, the cross-bank
+wakeup registers and the issue staging registers, so every one of them sees the same cancel in
+every cycle, also in the cycles in which the bit changes. The partitions' ``ld_cancel`` inputs
+receive the gated cancel. An ignored cancel leaves the wakeups of its load cycle standing, as for a
+hit.
+
+Let e be the first ``clk`` edge after the ``cfg_clk`` edge at which ``reg_ack`` of a MODE write
+rises. A change of ``SPEC_OFF`` then acts as follows:
+
+* ``ld_cancel`` in cycle e and in every earlier cycle is read with the old value;
+* in cycle e+1 it is read with the old or the new value, depending on whether the first
+  synchronizer stage takes the bit at edge e or at edge e+1;
+* from cycle e+2 on it is read with the new value.
+
+When ``SPEC_OFF`` is set, cycle e+1 is therefore the last cycle in which a cancel can still act and
+the first in which one can already be ignored. When it is cleared, cycle e+1 is the first cycle in
+which a cancel can act again. Edge e+2 lies at most three ``clk`` periods (3.3 ns) after the
+``cfg_clk`` edge, so the change has acted before the next ``cfg_clk`` edge, at which the master
+first sees ``reg_ack`` at 1.
+
+Resets
+~~~~~~
+
+=========  =======================================================================================
+reset      effect on MODE and the cancel gate
+=========  =======================================================================================
+rst_n      none. MODE and the synchronized bit keep their values during and after the core reset,
+           so the first cycle out of reset reads ``ld_cancel`` as before it.
+cfg_rst_n  MODE is cleared when the ``cfg_clk`` side enters reset (see Access during reset), and
+           ``ld_cancel`` acts again from the second or third ``clk`` edge after that
+           ``cfg_clk`` edge.
+=========  =======================================================================================
+
+After both resets MODE is 0 and the block behaves as the final revision. While the ``cfg_clk``
+side is in reset, an access to MODE gets no acknowledge, as for every other register.
+
 Partition ports
 ---------------
 

@@ -45,7 +45,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # equivalence check take (place-LEVEL). After detailed routing, 8_vt moves cells with setup to
 # spare to slower flavours. The finish writes the GDS, and flow-LEVEL runs every stage, with the
 # partitions' abstracts and timing views last, so the top is laid out on the recovered views.
-FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 4_scan_stitch 5_place 6_cts 7_grt 8_drt 8_vt 9_finish
+FLOW_STAGES  := 1_floorplan 2_scan_swap 3_gplace 3_spares 4_scan_stitch 5_place 6_cts 7_grt 8_drt 8_vt 9_finish
 PLACED_STAGE := 4_scan_stitch
 FINAL_STAGE  := $(lastword $(FLOW_STAGES))
 CORNERS      := SS TT FF
@@ -228,7 +228,25 @@ check-scan-$(1): flow-$(1) $(if $(filter isq_top,$(1)),flow)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-OWN_CHECKS := check-wbuf check-slvt check-flat $(foreach level,$(LEVELS),check-vt-$(level) check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
+# SPARE CELLS
+# Spares per level, their share of cells and area and the farthest core point from a cluster.
+# Every spare must stand as the spare stage placed it, in its master and place.
+SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(foreach level,$(PARTITIONS),$(1)/$(level)/10_views_$(level).lef)
+spare_args = $(foreach level,$(LEVELS),$(level)=$(1)/$(level)/$(FINAL_STAGE).def) \
+	--start $(foreach level,$(LEVELS),$(level)=$(1)/$(level)/3_spares.def) --lef $(call SPARE_LEFS,$(1))
+
+.PHONY: check-spares check-spares-final check-spares-m1
+check-spares: flow
+	python3 flow/spare_table.py $(call spare_args,build) --rst build/spares.rst
+
+check-spares-final: flow-final
+	python3 flow/spare_table.py $(call spare_args,$(FINAL_DIR)) --rst $(FINAL_DIR)/spares.rst
+
+check-spares-m1: flow-isq_top-m1
+	python3 flow/spare_table.py isq_top=$(M1_TOP)/9_finish.def --start isq_top=$(FINAL_DIR)/isq_top/3_spares.def \
+		--lef $(call SPARE_LEFS,$(FINAL_DIR)) --rst $(M1_DIR)/spares.rst
+
+OWN_CHECKS := check-wbuf check-slvt check-flat check-spares $(foreach level,$(LEVELS),check-vt-$(level) check-floorplan-$(level) check-reset-$(level) check-scan-$(level))
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partitions first, and the top's levels check
@@ -383,7 +401,7 @@ check-scan-$(1)-final: flow-$(1)-final $(if $(filter isq_top,$(1)),flow-final)
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_check_rules,$(level))))
 
-FINAL_OWN_CHECKS := check-slvt-final check-flat-final $(foreach level,$(LEVELS),check-vt-$(level)-final check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
+FINAL_OWN_CHECKS := check-slvt-final check-flat-final check-spares-final $(foreach level,$(LEVELS),check-vt-$(level)-final check-floorplan-$(level)-final check-reset-$(level)-final check-scan-$(level)-final)
 
 # Final sign-off, bench and early check, each with its own configuration.
 define final_signoff_rules
@@ -401,13 +419,126 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call final_signoff_rules,$(level))))
 
 .NOTPARALLEL: signoff-final
-signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final)
+signoff-final: $(foreach level,$(LEVELS),signoff-$(level)-final) signoff-isq_top-final-m1
+
+# METAL-ONLY CHANGE (REVISION M1)
+# Revision m1 turns load speculation off by a register bit, in metal only. Its sources are the
+# final revision's with the patches in eco/m1. The final top's finished database is the start:
+# flow/eco/m1_eco.tcl maps the new logic onto spare cells by hand and routes only the changed
+# nets. The m1 top reads the final partitions as they are, and signs off against its own
+# resynthesized netlist.
+M1_DIR     := build/m1
+M1_SRC     := $(M1_DIR)/src
+M1_PATCHES := $(sort $(wildcard eco/m1/*.patch))
+M1_TOP     := $(M1_DIR)/isq_top
+
+$(M1_SRC)/inputs.sha: $(FINAL_SRC)/applied FORCE
+	$(call stamp,$@,$(FINAL_SRC)/inputs.sha $(M1_PATCHES),m1 sources)
+
+$(M1_SRC)/applied: $(M1_SRC)/inputs.sha
+	@echo m1 sources from $(M1_PATCHES)
+	@rm -rf $(addprefix $(M1_SRC)/,$(ECO_TREES))
+	@cp -r $(addprefix $(FINAL_SRC)/,$(ECO_TREES)) $(M1_SRC)/
+	@rm -rf $(M1_SRC)/tests/cases
+	@for patch in $(M1_PATCHES); do patch -s -p1 -d $(M1_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(M1_SRC) && python3 model/gen_vectors.py --out tests/cases > vectors.log
+	@touch $@
+
+.PHONY: m1-src synth-isq_top-m1 flow-isq_top-m1 views-isq_top-m1 picture-isq_top-m1
+m1-src: $(M1_SRC)/applied
+
+$(M1_TOP)/%: private STAGE_ENV = SDC_FILE=$(M1_SRC)/constraints/isq_top.sdc PARTITION_DIR=$(FINAL_DIR) START_DIR=$(FINAL_DIR)/isq_top
+
+$(M1_TOP)/synth/inputs.sha: $(M1_SRC)/applied FORCE
+	$(call stamp,$@,$(call design_files,isq_top_final_m1) $(M1_SRC)/constraints/isq_top.sdc $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+
+$(M1_TOP)/synth/isq_top.v: $(M1_TOP)/synth/inputs.sha
+	$(call synthesize,isq_top,$(M1_TOP),$(call design_files,isq_top_final_m1),$(BLACKBOXES_isq_top))
+	@cat $(M1_TOP)/synth/counts.txt
+
+synth-isq_top-m1: $(M1_TOP)/synth/isq_top.v
+
+$(M1_TOP)/9_finish.sha: $(FINAL_DIR)/isq_top/$(FINAL_STAGE).odb $(M1_SRC)/applied views-isq_bank-final views-isq_steer-final FORCE
+	$(call stamp,$@,$(FINAL_DIR)/isq_top/$(FINAL_STAGE).odb $(FINAL_FILES_isq_top) flow/eco/m1_eco.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl $(M1_SRC)/constraints/isq_top.sdc,isq_top m1 eco $(PNR_SETTINGS))
+
+$(M1_TOP)/9_finish.odb: $(M1_TOP)/9_finish.sha
+	$(call pnr_stage,isq_top,$(M1_TOP),flow/eco/m1_eco.tcl)
+
+$(M1_TOP)/10_views.sha: $(M1_TOP)/9_finish.odb FORCE
+	$(call stamp,$@,$(M1_TOP)/9_finish.odb flow/10_views.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl $(M1_SRC)/constraints/isq_top.sdc,isq_top m1 10_views $(CORNERS) $(PNR_SETTINGS))
+
+$(M1_TOP)/10_views_isq_top.lef $(foreach corner,$(CORNERS),$(M1_TOP)/10_views_$(corner).lib) &: $(M1_TOP)/10_views.sha
+	$(call pnr_stage,isq_top,$(M1_TOP),flow/10_views.tcl)
+
+views-isq_top-m1: $(M1_TOP)/10_views_isq_top.lef
+flow-isq_top-m1: $(M1_TOP)/9_finish.odb views-isq_top-m1
+
+picture-isq_top-m1: $(M1_TOP)/9_finish.odb
+	DESIGN=isq_top BUILD_DIR=$(M1_TOP) STAGE=9_finish PARTITION_DIR=$(FINAL_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > $(M1_TOP)/picture.log 2>&1
+
+# The changed paths at SS and FF in both modes, on the final top and on the m1 top.
+$(M1_TOP)/paths.rpt: $(M1_TOP)/9_finish.odb flow/eco/m1_paths.tcl
+	@rm -f $@.new
+	@for top in $(FINAL_DIR)/isq_top $(M1_TOP); do for mode in func shift; do \
+		PATHS_DB=$$top/9_finish.odb PATHS_MODE=$$mode PATHS_OUT=$@.new \
+		$(call pnr_command,isq_top,$(M1_TOP),flow/eco/m1_paths.tcl) > $(M1_TOP)/paths_$$mode.log 2>&1 || \
+		{ tail -20 $(M1_TOP)/paths_$$mode.log; exit 1; }; done; done
+	@mv $@.new $@ && cat $@
+
+# The GDS layers that the change alters: only metals and vias may differ.
+M1_MASKS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+$(M1_TOP)/masks.rpt: $(M1_TOP)/9_finish.odb flow/mask_diff.py
+	$${PYTHON_EXE:-python3} flow/mask_diff.py $(FINAL_DIR)/isq_top/$(FINAL_STAGE).gds $(M1_TOP)/9_finish.gds \
+		--top isq_top --expect-only $(M1_MASKS) > $@.new && mv $@.new $@ && cat $@
+
+.PHONY: check-masks-m1 check-paths-m1
+check-masks-m1: $(M1_TOP)/masks.rpt
+check-paths-m1: $(M1_TOP)/paths.rpt
+
+# Flat timing and own checks of the m1 strip: the m1 top with the final partitions.
+M1_FLAT_DIR       := $(M1_DIR)/flat
+M1_FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(M1_FLAT_DIR)/$(corner).txt)
+$(M1_FLAT_SUMMARIES): private STAGE_ENV = SDC_FILE=$(M1_SRC)/constraints/isq_top.sdc PARTITION_DIR=$(FINAL_DIR)
+
+$(M1_FLAT_SUMMARIES) &: $(M1_TOP)/9_finish.odb $(foreach level,$(PARTITIONS),$(FINAL_DIR)/$(level)/$(FINAL_STAGE).odb) \
+		$(foreach level,$(PARTITIONS),$(call final_view_files,$(level))) \
+		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl $(M1_SRC)/constraints/isq_top.sdc
+	@mkdir -p $(M1_FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do echo m1 flat timing at $$corner; \
+		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(M1_FLAT_DIR),flow/flat_timing.tcl) > $(M1_FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
+		{ tail -30 $(M1_FLAT_DIR)/flat_timing_$$corner.log; exit 1; }; done
+
+.PHONY: check-flat-m1 check-reset-isq_top-m1 check-scan-isq_top-m1
+check-flat-m1: $(M1_FLAT_SUMMARIES)
+	python3 flow/check_flat.py $(M1_FLAT_DIR)
+
+check-reset-isq_top-m1: synth-isq_top-m1 synth-isq_bank-final synth-isq_steer-final m1-src
+	OWN_CHECKS_DIR=$(M1_DIR)/own_checks RESET_X_BENCHES=$(M1_SRC)/tests/reset_x bash tools/reset_x.sh isq_top netlist \
+		isq_bank=$(FINAL_DIR)/isq_bank/synth/isq_bank.v isq_steer=$(FINAL_DIR)/isq_steer/synth/isq_steer.v isq_top=$(M1_TOP)/synth/isq_top.v
+
+check-scan-isq_top-m1: flow-isq_top-m1 flow-final
+	OWN_CHECKS_DIR=$(M1_DIR)/own_checks bash tools/scan_flush.sh isq_top \
+		isq_bank=$(FINAL_DIR)/isq_bank/$(FINAL_STAGE).def isq_steer=$(FINAL_DIR)/isq_steer/$(FINAL_STAGE).def isq_top=$(M1_TOP)/9_finish.def
+
+M1_OWN_CHECKS := check-spares-m1 check-flat-m1 check-reset-isq_top-m1 check-scan-isq_top-m1 check-masks-m1 check-paths-m1
+
+.PHONY: signoff-isq_top-final-m1 bench-isq_top-final-m1 early-isq_top-final-m1
+early-isq_top-final-m1: synth-isq_top-m1
+	signoff run signoff/isq_top_final_m1.toml --early $(M1_TOP)/synth/isq_top.v --out $(EARLY_OUT)/isq_top-final-m1-early
+
+signoff-isq_top-final-m1: flow-isq_top-m1 synth-isq_top-m1 $(foreach level,$(PARTITIONS),signoff-$(level)-final)
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/isq_top_final_m1.toml --out $(SIGNOFF_OUT)/isq_top_final_m1 $(SIGNOFF_FLAGS)
+
+bench-isq_top-final-m1: m1-src
+	signoff run signoff/isq_top_final_m1.toml --only lock,design,bench --out $(BENCH_OUT)/isq_top-final-m1-bench
 
 # Both revisions, the base first, then the project's own checks of both. With -k a failing check
 # leaves the others to run.
 .NOTPARALLEL: signoff signoff-base own-checks
 signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
-own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS)
 signoff: signoff-base signoff-final own-checks
 
 # CI

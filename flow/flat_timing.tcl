@@ -45,9 +45,10 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
     foreach lib [corner_lib_files $corner] {
         read_liberty $lib
     }
-    foreach level [concat $partition_stack $design] {
-        read_verilog $level_dir/$level/9_finish.v
+    foreach level $partition_stack {
+        read_verilog $partition_dir/$level/9_finish.v
     }
+    read_verilog $level_dir/$design/9_finish.v
     link_design -hier $design
 
     # Instances of the partitions, whose modules the link numbers from the second copy on.
@@ -72,7 +73,7 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
     log_begin $spef_log
     read_spef $top_spef
     dict for {name level} $partitions {
-        read_spef -path $name $level_dir/$level/10_views_$corner.spef
+        read_spef -path $name $partition_dir/$level/10_views_$corner.spef
     }
     log_end
     set channel [open $spef_log]

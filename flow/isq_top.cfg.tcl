@@ -2,6 +2,9 @@
 # The partitions come in as the abstracts and slow timing views written from their finished
 # databases. The later stages take each corner's view.
 set partition_dir [file dirname $build_dir]
+if {[info exists ::env(PARTITION_DIR)]} {
+    set partition_dir $::env(PARTITION_DIR)
+}
 set macro_lef_files [list $partition_dir/isq_steer/10_views_isq_steer.lef $partition_dir/isq_bank/10_views_isq_bank.lef]
 set macro_lib_files [list $partition_dir/isq_steer/10_views_SS.lib $partition_dir/isq_bank/10_views_SS.lib]
 
@@ -82,6 +85,12 @@ set place_density 0.60              ;# the platform's density
 # Over the partitions only M7 is free, so the top's long north-south wires are estimated there,
 # and its east-west wires on M6 in the channels.
 set signal_wire_layers {M6 M7}
+
+# SPARE CELLS
+set spare_pitch 40.0                ;# one cluster every this distance along each channel, um
+# The cancel gate's synchronizer would hang on a leaf beside the clock pin, 130 ps before the
+# wakeup and staging registers that it feeds, and miss hold there by 7 ps at FF.
+set spare_balanced {cancel regport}
 
 # SCAN
 # The top's core flops follow the partitions on chains 0 to 3, and chain 4 holds the cfg_clk flops.

@@ -198,3 +198,32 @@ proc report_clocks {stage} {
     close $report
     puts [exec cat $path]
 }
+
+# FINISHED VIEWS
+# The stage's database, netlists and GDS. The plain netlist leaves out taps and fillers, which
+# have no logic; the one with supplies keeps them. Cells come from the platform's layouts of
+# every flavour, and partitions from their own merged GDS. The SRAM has no layout in the
+# platform, so its cells stay empty as black boxes. Pins stay on the technology's pin datatype,
+# which the net trace of the ASAP7 checks reads as metal.
+proc write_finish {stage} {
+    save_stage $stage
+    set physical_cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match FILLER* $master] && ![string match TAPCELL* $master]} continue
+        set master
+    }]]
+    write_verilog -remove_cells $physical_cells $::build_dir/$stage.v
+    write_verilog -include_pwr_gnd $::build_dir/${stage}_pg.v
+
+    set gds_files [glob $::platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+    foreach partition $::partition_stack {
+        lappend gds_files $::partition_dir/$partition/9_finish.gds
+    }
+    set python python3
+    if {[info exists ::env(PYTHON_EXE)]} {
+        set python $::env(PYTHON_EXE)
+    }
+    puts [exec $python flow/gds_merge.py --def $::build_dir/$stage.def --lyt $::platform_dir/KLayout/asap7.lyt \
+        --lef {*}[lmap lef [concat $::lef_files $::macro_lef_files] {file normalize $lef}] --gds {*}$gds_files \
+        --allow-empty {fakeregfile_.*} --top $::design --out $::build_dir/$stage.gds 2>@1]
+}

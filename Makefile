@@ -492,6 +492,14 @@ $(M1_TOP)/masks.rpt: $(M1_TOP)/9_finish.odb flow/mask_diff.py
 	$${PYTHON_EXE:-python3} flow/mask_diff.py $(FINAL_DIR)/isq_top/$(FINAL_STAGE).gds $(M1_TOP)/9_finish.gds \
 		--top isq_top --expect-only $(M1_MASKS) > $@.new && mv $@.new $@ && cat $@
 
+# The final top of this release with its spare clusters marked, for the runs record.
+$(FINAL_DIR)/isq_top/isq_top_spares.png: $(FINAL_DIR)/isq_top/$(FINAL_STAGE).odb flow/spare_picture.py
+	$${PYTHON_EXE:-python3} flow/spare_picture.py --gds $(FINAL_DIR)/isq_top/$(FINAL_STAGE).gds --def $(FINAL_DIR)/isq_top/$(FINAL_STAGE).def \
+		--lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --top isq_top --out $@
+
+.PHONY: picture-spares
+picture-spares: $(FINAL_DIR)/isq_top/isq_top_spares.png
+
 .PHONY: check-masks-m1 check-paths-m1
 check-masks-m1: $(M1_TOP)/masks.rpt
 check-paths-m1: $(M1_TOP)/paths.rpt

@@ -386,3 +386,72 @@ as at base), the register-port and core resets, and the SRAM read path.
        workload, and the steer's limits add the 1.5 mW to each SRAM's Liberty power.
      - the steer's and the top's power and IR sign-off; the duty table of the runs record Power
        recovery (``flow/sram_duty.py``)
+
+Spare cells and the metal-only change (release 1.2)
+---------------------------------------------------
+
+The plan's spare cells and the metal-only change ``m1`` (Lunenburg-ISQ design plan, section Spare
+cells and a metal-only change) were reviewed after release 1.1 was signed off. Rows M1 to M5 come
+from that review, and the plan carries the fixes. The review also found these sound: every
+consumer sees the same gated cancel in every cycle, also while the bit changes; the read path
+through the read-data register; a ``cfg_clk`` reset alone against the write-data holding
+register; the final top's setup slack against the 40 ps reserve; the kit's lack of antenna rules;
+the cluster counts per partition with their area and SLVT share; the spare gates that the change
+needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A speculation-off bit in CTRL is cleared by every core reset. With the load-store unit in
+       replay mode, a load tag at e+8 and a cancel at e+10 after a core reset clear the tag's
+       scoreboard bit before software can write CTRL again (20 to 40 core cycles), and the unit
+       never sends the tag again, so its dependents wait for ever.
+     - serious
+     - The bit is MODE[0] at 0x06 on the ``cfg_clk`` side, reset by ``cfg_rst_n`` alone and
+       answered by the ``cfg_clk`` side while the core is in reset. It reaches the gate through a
+       two-flop synchronizer without reset.
+     - ``test=mode`` (core reset alone with the e+8 and e+10 case, MODE written during a core
+       reset, an access in the first cycle after each reset, ``cfg_rst_n`` alone, the bit swept
+       both ways across the write's acknowledge, read-back and reset values), ``test=mode_traffic``
+       and ``test=mode_reset`` against the model; each fails on the final RTL; the m1 level's
+       sign-off (bench, coverage, mutants)
+   * - M2
+     - A ``[frozen]`` table in the top's shared limits would reach the base and final tops, which
+       include the same file and have no fitting start.
+     - none in the plan as filed
+     - The m1 level has limits of its own, the top's with the ``[frozen]`` keep list, and its
+       configuration gives the start, the final top of the same build. The other levels' limits
+       are unchanged.
+     - ``signoff validate`` and ``signoff lock``; the frozen check of the m1 level's sign-off
+   * - M3
+     - Spare flops outside the chains would break full scan: a flop taken by the change would be
+       unknown in capture, and every stuck-at fault from the cancel gate to its thirteen consumers
+       would be untestable.
+     - moderate
+     - Spare flops are scan flops with tied data inputs, clocked and stitched at release 1.2, the
+       register-port cluster's on ``cfg_clk`` and chain 4. The change rewires only their data
+       inputs and the logic around them.
+     - ``check-scan`` at every level of both revisions and ``check-scan-isq_top-m1``
+   * - M4
+     - The bit's wire from the register port to the gate has no budget, and arriving after
+       ``ld_cancel`` it would eat the 40 ps reserve on the shared paths.
+     - moderate
+     - The synchronizer flops sit in the gate's cluster, so the long wire is the crossing, bounded
+       by the top's crossing delay of one core period, and the second stage drives the gate over
+       a few micrometres with a full cycle.
+     - the m1 top's crossings and timing sign-off; the changed paths' table of the runs record
+       Metal-only change
+   * - M5
+     - The north channel, which holds the dispatch port buffers, had no spare within 20 um.
+     - minor
+     - One cluster every 40 um along every top channel, north and between the partitions
+       included.
+     - the spare table of the runs record Metal-only change (farthest core point from a cluster,
+       per level)

@@ -656,6 +656,51 @@ otherwise. The partitions' stages run before their views are written, and the to
 those views, so the top's own stage sees what the partitions spent. Flat timing and skew are run
 on the result. The aim is at most 20% SLVT in every level; the cap stays 25%.
 
+Spare cells and a metal-only change
+-----------------------------------
+
+From release 1.2 every level of both revisions holds spare cells, so that a late change of
+function can be made in metal alone. A stage after global placement (``3_spares``) adds clusters
+named ``spare_TAG_KINDN``, each of two inverters, two NAND2, two NOR2, an AND2, an OR2, an AO22, an
+OAI22, an XOR2, a BUFx4 and two scan flops, all LVT, with one tie cell. Gate inputs are tied low,
+gate outputs stay open, and gates and ties are dont_touch and fixed in place. The flops are not
+dont_touch, since stitching, hold repair on their scan inputs and the tree builder all refuse one.
+Their data inputs are tied, they take ``scan_en`` and join the chains at stitching, and they are
+clocked, so that a flop taken by a change is already on the tree and in a chain. The Vt stage skips
+spares by name.
+
+=====================  ===============================================================
+level                  clusters
+=====================  ===============================================================
+partition              one in every square of about 25 um of the core (bank 9, steer 15)
+top                    one every 40 um along every channel (north, south, west, east and
+                       between the partitions), one at the ``ld_cancel`` pin ahead of its
+                       fan-out, and one beside the register port's ``cfg_clk`` logic
+=====================  ===============================================================
+
+Each target is moved to the nearest free point (outside macros, partitions, their halos and hard
+blockages), the cluster is laid in rows there and legalized with the rest. Spread over the whole
+core, the spare flops drew the top's tree out to every corner, which lengthened its wire from
+2,000 to 3,500 um and its latency by 100 ps in the final top. So spare flops leave the tree while
+it is built and then take the clock from their nearest leaf buffer. The flops of the cancel and
+register-port clusters stay sinks of the tree, because the change makes them feed the wakeup and
+staging registers: hung beside the clock pin, the synchronizer's second stage missed hold there by
+7 ps at FF in the first trial of the change.
+
+The register port's ``cfg_clk`` logic is placed in the east channel beside the core-side port,
+near the middle of the strip, not in the south channel with the port's pins, so its cluster stands
+there. Its wire to the cancel gate at the west pin runs about 140 um.
+
+The change ``m1`` (speculation off, see the interface specification, section Revision m1) is a
+patch on the final sources in ``eco/m1``. Its layout starts from the final top's finished
+database. A scripted stage (``flow/eco/m1_eco.tcl``) names each new function, its spare kind and
+its inputs, takes the nearest free spare of that kind to the register-port or cancel cluster (the
+flops only from the cluster itself), connects them, moves the cancel's loads behind the gate,
+destroys the wires of the changed nets and routes them again. No cell is added, moved, resized or
+swapped, the fill stays, and the partitions are the final revision's. The synchronizer's first
+stage is never the flop that ends a chain. The m1 top is signed off against the resynthesized m1
+RTL, with its own limits whose ``[frozen]`` table keeps base layers, pins, pin order and outline.
+
 Measured
 --------
 

@@ -342,6 +342,47 @@ the reset clear as well was caught on only three of eight seeds. The bench's ``w
 sometimes non-zero, which the steer never sends, and the comparison is by simulation only, with no
 proof.
 
+Revision m1
+-----------
+
+The m1 patch adds to the bench one directed test and two vector cases, written from the interface
+specification (section Revision m1) and the design review's row M1.
+
+==================  ========================================================================
+test                what it checks
+==================  ========================================================================
+``mode``            reset values and read-back of MODE (bits 31:1 read 0, bit 0 of the write
+                    data taken), MODE kept over CTRL writes and writes to unlisted addresses,
+                    an access in the first cycle after each reset, a core reset alone with
+                    MODE 1 and the review's case (first group at e+4, load tag at e+8, cancel
+                    at e+10, its dependent issued at e+11 with no resend), MODE read and
+                    written during a held core reset, ``cfg_rst_n`` alone (MODE reads 0 and the
+                    cancel acts again), and a cancel swept from -2 to +6 clk edges around the
+                    write's acknowledge both ways (old value up to the first edge, new value
+                    from the third, either at the second)
+``mode_traffic``    MODE written both ways in traffic, with cancels before, inside and after
+                    load-shadow windows, against the model (217 cancels ignored, 171 acted)
+``mode_reset``      core reset in mid-traffic with MODE 1, a MODE write inside a core reset,
+                    and a ``cfg_clk``-side reset in traffic, against the model
+==================  ========================================================================
+
+The model keeps ``spec_off`` apart from the core reset and reads ``ld_cancel`` as 0 while it is 1.
+Two new vector lines write MODE (``M``) and pulse ``cfg_rst_n`` (``G``) during traffic. The
+generator sends no cancel inside such a stretch, which keeps the two to three cycles in which the
+bit is uncertain out of the vectors, and while the bit is 1 the load-store unit sends no load tag
+again, as in replay mode. Each case is also run by a second model with the bit held at 0 on the
+same pins, and fails unless every phase with the bit at 1 gives other outputs, so an ignored cancel
+always matters. On the final RTL, where 0x06 reads 0 and every cancel acts, ``mode`` gave 27 errors,
+``mode_traffic`` 11,672 mismatches and ``mode_reset`` 6,093, while every earlier test passed
+unchanged on the m1 RTL, with the simulator and in Verilator. The m1 level's bench runs the final
+revision's tests with two pairs merged (``inflight,wbuf`` and ``banks,disable``), since the
+sign-off command takes at most twelve runs.
+
+Known weaknesses: the cfg reset sweep in ``mode`` takes MODE to clear at the second or third
+``cfg_clk`` edge after ``cfg_rst_n`` falls, which the specification leaves open, and accepts either
+outcome between those edges. The simulator exits 0 on a failing bench, so a run's outcome is read
+from its ``BENCH PASS`` or ``BENCH FAIL`` line.
+
 Not run
 -------
 

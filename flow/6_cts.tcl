@@ -170,13 +170,35 @@ proc driver_of {net} {
     return ""
 }
 
+# A cluster's flops take the leaf net nearest to it, so that they sit at the leaves' latency,
+# which the ports' budgets count from. A cluster farther than spare_leaf_reach from its leaf
+# buffer gets a buffer of its own on that net, since a leaf stretched out to a far cluster broke
+# the 60 ps clock slew limit at TT, and a buffer fed from above the leaf put clusters near the
+# clock pin 200 ps before the mean arrival.
+set spare_leaf_reach 20.0
 set leaves [dict create]
+set clusters [dict create]
+set cluster_roots [dict create]
 dict for {name root} $spare_flops {
+    regexp {^spare_([^_]+)_} $name - tag
+    dict lappend clusters $tag $name
+    dict set cluster_roots $tag $root
+}
+set buffered 0
+dict for {tag names} $clusters {
+    set root [dict get $cluster_roots $tag]
     if {![dict exists $leaves $root]} {
         dict set leaves $root [leaf_drivers $root]
     }
-    set flop [$block findInst $name]
-    lassign [[$flop findITerm CLK] getAvgXY] - x y
+    set xs {}
+    set ys {}
+    foreach name $names {
+        lassign [[[$block findInst $name] findITerm CLK] getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     set nearest ""
     foreach driver [dict get $leaves $root] {
         lassign [$driver getAvgXY] - driver_x driver_y
@@ -187,12 +209,26 @@ dict for {name root} $spare_flops {
         }
     }
     if {$nearest eq ""} {
-        error "no leaf of the tree of [$root getName] for $name"
+        error "no leaf of the tree of [$root getName] for the spares of $tag"
     }
-    [$flop findITerm CLK] connect [$nearest getNet]
+    set net [$nearest getNet]
+    if {$best > $spare_leaf_reach * $dbu} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_spare_$tag]
+        set cluster_net [odb::dbNet_create $block clknet_spare_$tag]
+        $cluster_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $cluster_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $cluster_net
+        incr buffered
+    }
+    foreach name $names {
+        [[$block findInst $name] findITerm CLK] connect $net
+    }
 }
 if {[dict size $spare_flops]} {
-    puts "[dict size $spare_flops] spare flops clocked from their nearest leaf buffers"
+    puts "[dict size $spare_flops] spare flops of [dict size $clusters] clusters on their nearest leaves, $buffered clusters through a buffer of their own"
 }
 
 set buffer_master [[ord::get_db] findMaster $clock_buffer]

@@ -42,23 +42,6 @@ proc port_net {port} {
     pin_net [lindex $loads 0] Y
 }
 
-# SOURCES
-# Nets of the final top that the new logic reads. A scan flop has QN only, so the register
-# port's state and reset come inverted.
-set rdata0_flop [find_inst {^u_regport_cfg\.reg_rdata\[0\]\$}]
-set signals [dict create]
-foreach bit {0 1 2 3 4 5} {
-    dict set signals addr$bit [port_net "reg_addr\[$bit\]"]
-}
-dict set signals req [port_net reg_req]
-dict set signals we [port_net reg_we]
-dict set signals wdata0 [port_net "reg_wdata\[0\]"]
-dict set signals cancel [port_net ld_cancel]
-dict set signals ack_n [pin_net [find_inst {^u_regport_cfg\.reg_ack\$}] QN]
-dict set signals access_req_n [pin_net [find_inst {^u_regport_cfg\.access_req\$}] QN]
-dict set signals cfg_reset [pin_net [find_inst {^u_cfg_rst_sync\.sync_stage2_q\$}] QN]
-dict set signals rdata0_next_old [pin_net $rdata0_flop D]
-
 # SPARES
 # Each function takes the nearest free spare of its kind to its cluster: the register port's
 # cluster for the cfg_clk side, the cancel's cluster for the clk side. Flops come only from the
@@ -82,6 +65,76 @@ proc cluster_centre {tag} {
     }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+
+# The copy of a net nearest to a point, through the buffers and inverter pairs after it, so that
+# a new load far from the net's driver does not stretch its wire. The register port's inputs
+# enter at the south pins and reach its logic in the east channel through repeaters.
+proc nearest_copy {net x y} {
+    set best $net
+    set best_distance 1e9
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue current inverted]
+        if {!$inverted} {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                lassign [centre [$iterm getInst]] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $current
+                    set best_distance $distance
+                }
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend queue [pin_net $inst Y] $inverted
+            } elseif {[regexp {^INV} $master]} {
+                lappend queue [pin_net $inst Y] [expr {!$inverted}]
+            }
+        }
+    }
+    return $best
+}
+
+# SOURCES
+# Nets of the final top that the new logic reads. A scan flop has QN only, so the register
+# port's state and reset come inverted. Synthesis decoded reg_addr[5:3] into one OR3 beside the
+# pins, whose output serves here.
+set rdata0_flop [find_inst {^u_regport_cfg\.reg_rdata\[0\]\$}]
+lassign [cluster_centre regport] port_x port_y
+set signals [dict create]
+foreach bit {0 1 2} {
+    dict set signals addr$bit [nearest_copy [port_net "reg_addr\[$bit\]"] $port_x $port_y]
+}
+set high_loads [lsort -unique [lmap bit {3 4 5} {
+    set loads [lmap iterm [[port_net "reg_addr\[$bit\]"] getITerms] {if {[$iterm isInputSignal]} {$iterm getInst} else continue}]
+    if {[llength $loads] != 1} {
+        error "reg_addr\[$bit\] has [llength $loads] loads, not the one OR3"
+    }
+    lindex $loads 0
+}]]
+if {[llength $high_loads] != 1 || ![string match OR3* [[[lindex $high_loads 0] getMaster] getName]]} {
+    error "reg_addr\[5:3\] do not meet in one OR3"
+}
+dict set signals addr_543_any [nearest_copy [pin_net [lindex $high_loads 0] Y] $port_x $port_y]
+dict set signals req [nearest_copy [port_net reg_req] $port_x $port_y]
+dict set signals we [nearest_copy [port_net reg_we] $port_x $port_y]
+dict set signals wdata0 [nearest_copy [port_net "reg_wdata\[0\]"] $port_x $port_y]
+set cancel_port [[$block findBTerm ld_cancel] getNet]
+set cancel_buffer [[lindex [lmap iterm [$cancel_port getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0] getInst]
+if {[llength [$cancel_port getITerms]] != 1 || ![string match BUF* [[$cancel_buffer getMaster] getName]]} {
+    error "ld_cancel has no buffer of its own"
+}
+$cancel_port setDoNotTouch 0
+dict set signals cancel_port $cancel_port
+dict set signals ack_n [pin_net [find_inst {^u_regport_cfg\.reg_ack\$}] QN]
+dict set signals access_req_n [pin_net [find_inst {^u_regport_cfg\.access_req\$}] QN]
+dict set signals cfg_reset [nearest_copy [pin_net [find_inst {^u_cfg_rst_sync\.sync_stage2_q\$}] QN] $port_x $port_y]
+dict set signals rdata0_next_old [pin_net $rdata0_flop D]
 
 set used {}
 proc take_spare {kind tag} {
@@ -108,19 +161,20 @@ proc take_spare {kind tag} {
 }
 
 # CONNECTIONS
-# function, kind, inputs (pin signal), cluster. Each function drives a new net of its name.
+# function, kind, inputs (pin signal), cluster. Each function drives a new net of its name. The
+# gate stands between the pin and the pin's own buffer, which keeps driving the cancel's 150 um
+# of fan-out wire: driven by the AND2 alone that wire cost 118 ps, and by a spare BUFx4 after
+# the gate 95 ps, against the 85 ps that the cancel's paths had.
 # MODE[0] is written by a local access to 0x06 as the cfg_clk side acknowledges it, and read
 # back through the read-data register's bit 0, whose old next value is 0 on such an access.
 set logic {
-    addr_54_zero       nor  {A addr5 B addr4}                                    regport
-    addr_30_zero       nor  {A addr3 B addr0}                                    regport
+    addr_high_zero     nor  {A addr_543_any B addr0}                             regport
     addr_21_one        and  {A addr2 B addr1}                                    regport
-    addr_high_n        nand {A addr_54_zero B addr_30_zero}                      regport
+    addr_mode_n        nand {A addr_high_zero B addr_21_one}                     regport
     idle_n             nand {A ack_n B access_req_n}                             regport
     idle               nor  {A idle_n B cfg_reset}                               regport
     request_n          nand {A idle B req}                                       regport
-    request_high       nor  {A request_n B addr_high_n}                          regport
-    mode_access        and  {A request_high B addr_21_one}                       regport
+    mode_access        nor  {A request_n B addr_mode_n}                          regport
     mode_write_n       nand {A mode_access B we}                                 regport
     mode_write         inv  {A mode_write_n}                                     regport
     wdata0_n           inv  {A wdata0}                                           regport
@@ -131,7 +185,8 @@ set logic {
     spec_off           inv  {A spec_off_n}                                       regport
     spec_off_drive     buf  {A spec_off}                                         regport
     spec_off_sync1     inv  {A spec_off_sync1_n}                                 cancel
-    ld_cancel_gated    and  {A cancel B spec_off_sync2_n}                        cancel
+    ld_cancel_pin      buf  {A cancel_port}                                      cancel
+    ld_cancel_kept     and  {A ld_cancel_pin B spec_off_sync2_n}                 cancel
 }
 
 # FLOPS
@@ -151,10 +206,7 @@ dict set signals spec_off_n [pin_net $mode_flop QN]
 dict set signals spec_off_sync1_n [pin_net $sync1_flop QN]
 dict set signals spec_off_sync2_n [pin_net $sync2_flop QN]
 
-# The cancel's loads move behind the gate before the gate takes the cancel.
-set cancel_loads [lmap iterm [[dict get $signals cancel] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-
-set changed [list [dict get $signals cancel] [dict get $signals rdata0_next_old]]
+set changed [list $cancel_port [dict get $signals rdata0_next_old]]
 set gates {}
 foreach {name kind inputs tag} $logic {
     set inst [take_spare $kind $tag]
@@ -171,6 +223,7 @@ foreach {name kind inputs tag} $logic {
     }
     foreach {pin signal} $inputs {
         [$inst findITerm $pin] connect [dict get $signals $signal]
+        lappend changed [dict get $signals $signal]
     }
     [$inst findITerm Y] connect [dict get $signals $name]
     lappend changed [dict get $signals $name]
@@ -181,16 +234,18 @@ proc take_data {flop signal} {
     lappend ::changed [$pin getNet]
     $pin disconnect
     $pin connect [dict get $::signals $signal]
+    lappend ::changed [dict get $::signals $signal]
 }
 take_data $mode_flop spec_off_next
 take_data $sync1_flop spec_off_drive
 take_data $sync2_flop spec_off_sync1
 take_data $rdata0_flop rdata0_next
 
-foreach iterm $cancel_loads {
-    $iterm disconnect
-    $iterm connect [dict get $signals ld_cancel_gated]
-}
+# The pin's buffer moves behind the gate, and the port's net keeps no load but the gate's.
+set pin [$cancel_buffer findITerm A]
+$pin disconnect
+$pin connect [dict get $signals ld_cancel_kept]
+$cancel_port setDoNotTouch 1
 lappend changed [dict get $signals spec_off_n] [dict get $signals spec_off_sync1_n] [dict get $signals spec_off_sync2_n]
 
 # MAP

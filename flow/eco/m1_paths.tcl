@@ -37,7 +37,7 @@ foreach line [lrange [split [read $channel] \n] 1 end] {
     }
 }
 close $channel
-foreach function {spec_off_q spec_off_sync1_q spec_off_sync2_q ld_cancel_gated} {
+foreach function {spec_off_q spec_off_sync1_q spec_off_sync2_q ld_cancel_kept} {
     if {![dict exists $spares $function]} {
         error "the map in $map names no spare for $function"
     }

@@ -159,11 +159,11 @@ check-flat: $(FLAT_SUMMARIES)
 # The views that chip integration takes for every level of both revisions: GDS, DEF, netlists,
 # parasitics and constraints by mode, and each level's abstract and timing views, the top's
 # included. The base revision's come from build/LEVEL, the final revision's from
-# build/final/LEVEL.
+# build/final/LEVEL, and revision m1, whose partitions are the final ones, adds its top.
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: flow flow-final final-src
+handoff: flow flow-final final-src flow-isq_top-m1
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for revision in base final; do \
 		root=build; [ $$revision = final ] && root=$(FINAL_DIR); \
@@ -182,6 +182,15 @@ handoff: flow flow-final final-src
 			cp $$sdc/$$level.sdc $$sdc/$${level}_shift.sdc $$out/; \
 		done; \
 	done
+	@out=$(HANDOFF_DIR)/m1/isq_top; mkdir -p $$out; \
+	cp $(M1_TOP)/9_finish.gds $$out/isq_top.gds; cp $(M1_TOP)/9_finish.def $$out/isq_top.def; \
+	cp $(M1_TOP)/9_finish.v $$out/isq_top.v; cp $(M1_TOP)/9_finish_pg.v $$out/isq_top_pg.v; \
+	cp $(M1_TOP)/10_views_isq_top.lef $$out/isq_top.lef; \
+	for corner in $(CORNERS); do \
+		cp $(M1_TOP)/10_views_$$corner.lib $$out/isq_top_$$corner.lib; \
+		cp $(M1_TOP)/10_views_$$corner.spef $$out/isq_top_$$corner.spef; \
+	done; \
+	cp $(M1_SRC)/constraints/isq_top.sdc $(M1_SRC)/constraints/isq_top_shift.sdc $$out/
 	@ls -R $(HANDOFF_DIR)
 
 # OWN CHECKS

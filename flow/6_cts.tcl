@@ -170,11 +170,14 @@ proc driver_of {net} {
     return ""
 }
 
-# A cluster's flops take the leaf net nearest to it, so that they sit at the leaves' latency,
-# which the ports' budgets count from. A cluster farther than spare_leaf_reach from its leaf
-# buffer gets a buffer of its own on that net, since a leaf stretched out to a far cluster broke
-# the 60 ps clock slew limit at TT, and a buffer fed from above the leaf put clusters near the
-# clock pin 200 ps before the mean arrival.
+# A cluster's flops are clocked from the leaf net nearest to it: on the leaf itself within
+# spare_leaf_reach of its driver, and otherwise through two buffers of their own, one beside that
+# driver and one at the cluster. At the top the channels' clusters lie up to 180 um from a leaf.
+# Hung on the leaf there, the spares stretched it and broke the 60 ps clock slew limit at TT on
+# the leaf's registers, one buffer beside the leaf left 71 ps at the far clusters' flops, and a
+# buffer fed from above the leaf put the clusters near the clock pin 200 ps before the mean
+# arrival that the port budgets count from. In a partition a buffer on every cluster moved the
+# clock tree paths of its views, and the top's tree with them, by up to 90 ps.
 set spare_leaf_reach 20.0
 set leaves [dict create]
 set clusters [dict create]
@@ -184,6 +187,7 @@ dict for {name root} $spare_flops {
     dict lappend clusters $tag $name
     dict set cluster_roots $tag $root
 }
+set far 0
 set buffered 0
 dict for {tag names} $clusters {
     set root [dict get $cluster_roots $tag]
@@ -213,22 +217,27 @@ dict for {tag names} $clusters {
     }
     set net [$nearest getNet]
     if {$best > $spare_leaf_reach * $dbu} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_spare_$tag]
-        set cluster_net [odb::dbNet_create $block clknet_spare_$tag]
-        $cluster_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $cluster_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $cluster_net
+        lassign [[$nearest getInst] getLocation] leaf_x leaf_y
+        foreach stage {0 1} place [list [list $leaf_x $leaf_y] [list $x $y]] {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_spare_${tag}_$stage]
+            set stage_net [odb::dbNet_create $block clknet_spare_${tag}_$stage]
+            $stage_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $stage_net
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            set net $stage_net
+        }
         incr buffered
     }
     foreach name $names {
         [[$block findInst $name] findITerm CLK] connect $net
     }
+    set far [expr {max($far, $best)}]
 }
 if {[dict size $spare_flops]} {
-    puts "[dict size $spare_flops] spare flops of [dict size $clusters] clusters on their nearest leaves, $buffered clusters through a buffer of their own"
+    puts [format "%d spare flops of %d clusters on their nearest leaves, %d of them through a buffer, the farthest %.1f um away" \
+        [dict size $spare_flops] [dict size $clusters] $buffered [expr {double($far) / $dbu}]]
 }
 
 set buffer_master [[ord::get_db] findMaster $clock_buffer]

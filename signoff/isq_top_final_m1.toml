@@ -93,7 +93,7 @@ reason = "the core-in-reset status, a level that the cfg_clk side shows in STATU
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_regport_ff1"]
+from = ["spare_regport_ff0"]
 reason = "MODE[0], the speculation-off bit, a level held on cfg_clk between writes, in the spare flop that the change takes"
 
 [[crossing]]

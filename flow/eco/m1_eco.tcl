@@ -147,6 +147,10 @@ proc take_spare {kind tag} {
         if {$kind eq "ff" && ![string match spare_${tag}_* $name]} continue
         lassign [centre $inst] x y
         set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        # A cluster's own flops are taken in name order, so that the register keeps one name.
+        if {$kind eq "ff"} {
+            set distance [string range $name end end]
+        }
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -161,10 +165,7 @@ proc take_spare {kind tag} {
 }
 
 # CONNECTIONS
-# function, kind, inputs (pin signal), cluster. Each function drives a new net of its name. The
-# gate stands between the pin and the pin's own buffer, which keeps driving the cancel's 150 um
-# of fan-out wire: driven by the AND2 alone that wire cost 118 ps, and by a spare BUFx4 after
-# the gate 95 ps, against the 85 ps that the cancel's paths had.
+# function, kind, inputs (pin signal), cluster. Each function drives a new net of its name.
 # MODE[0] is written by a local access to 0x06 as the cfg_clk side acknowledges it, and read
 # back through the read-data register's bit 0, whose old next value is 0 on such an access.
 set logic {
@@ -185,8 +186,22 @@ set logic {
     spec_off           inv  {A spec_off_n}                                       regport
     spec_off_drive     buf  {A spec_off}                                         regport
     spec_off_sync1     inv  {A spec_off_sync1_n}                                 cancel
-    ld_cancel_pin      buf  {A cancel_port}                                      cancel
-    ld_cancel_kept     and  {A ld_cancel_pin B spec_off_sync2_n}                 cancel
+}
+
+# CANCEL GATE
+# A strong pin buffer keeps driving the cancel's fan-out wire, and the gate stands ahead of it
+# behind a spare buffer for the pin: in one layout, where that wire ran 150 um from a BUFx12f,
+# the AND2 driving it cost 118 ps, against the 85 ps that the cancel's paths had. A pin buffer
+# no stronger than the AND2 drives the gate alone, and the gate takes its loads.
+regexp {^BUFx(\d+)} [[$cancel_buffer getMaster] getName] - cancel_drive
+set gate_ahead [expr {$cancel_drive > 2}]
+if {$gate_ahead} {
+    lappend logic ld_cancel_pin buf {A cancel_port} cancel
+    lappend logic ld_cancel_kept and {A ld_cancel_pin B spec_off_sync2_n} cancel
+} else {
+    dict set signals cancel_buffered [pin_net $cancel_buffer Y]
+    set cancel_loads [lmap iterm [[dict get $signals cancel_buffered] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    lappend logic ld_cancel_kept and {A cancel_buffered B spec_off_sync2_n} cancel
 }
 
 # FLOPS
@@ -241,11 +256,21 @@ take_data $sync1_flop spec_off_drive
 take_data $sync2_flop spec_off_sync1
 take_data $rdata0_flop rdata0_next
 
-# The pin's buffer moves behind the gate, and the port's net keeps no load but the gate's.
-set pin [$cancel_buffer findITerm A]
-$pin disconnect
-$pin connect [dict get $signals ld_cancel_kept]
+# Ahead of the pin's buffer, the buffer moves behind the gate, and the port's net keeps no load
+# but the spare buffer's. After it, the buffer's loads move behind the gate.
+if {$gate_ahead} {
+    set pin [$cancel_buffer findITerm A]
+    $pin disconnect
+    $pin connect [dict get $signals ld_cancel_kept]
+} else {
+    foreach iterm $cancel_loads {
+        $iterm disconnect
+        $iterm connect [dict get $signals ld_cancel_kept]
+    }
+    lappend changed [dict get $signals cancel_buffered]
+}
 $cancel_port setDoNotTouch 1
+puts "cancel gate [expr {$gate_ahead ? {ahead of} : {after}}] the pin's buffer [[$cancel_buffer getMaster] getName]"
 lappend changed [dict get $signals spec_off_n] [dict get $signals spec_off_sync1_n] [dict get $signals spec_off_sync2_n]
 
 # MAP

@@ -15,10 +15,10 @@ read_late_constraints
 report_corners 7_grt_routed
 
 # TIMING REPAIR
-# Design rules are repaired with a margin, since detailed routing of the top's bus from the steer
-# to the far bank took one net from within the 320 ps slew limit to 369 ps.
+# Design rules are repaired with the level's margin, since detailed routing can add to the slew
+# that global routing foretells.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin $repair_slew_margin -cap_margin 10
 repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -74,6 +74,7 @@ set scan_chains {clk {0 1 2 3}}     ;# clock, then its chains from scan_in[k] to
 
 # REPAIR
 set setup_margin 10                 ;# slack aimed for in timing repair, ps: detailed routing took up to 12 ps of it on the port paths
+set repair_slew_margin 15               ;# percent of slew kept back in design-rule repair at global route
 set write_block_views 1             ;# the top reads this partition as a block
 # Sign-off asks for a buffer at every port that switches, on a partition as well as at the top.
 set buffer_ports 1

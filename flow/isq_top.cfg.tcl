@@ -97,7 +97,7 @@ set spare_balanced {cancel regport}
 set scan_chains {clk {0 1 2 3} cfg_clk {4}}
 
 # REPAIR
-set setup_margin 0                  ;# slack aimed for in timing repair, ps
-set repair_slew_margin 30               ;# percent of slew kept back in design-rule repair at global route: detailed routing of the bus from the steer to the far bank took a net 15% over its estimate
+set setup_margin 60                 ;# slack aimed for in timing repair, ps: the flow read u_steer/scan_in[0] 51.8 ps above sign-off
+set repair_slew_margin 50               ;# percent of slew kept back in design-rule repair at global route: detailed routing of the bus from the steer to the banks took nets 15% over the limit with 15% and 6% over with 30%
 set write_block_views 1             ;# chip integration reads the block as its abstract and views
 set buffer_ports 1                  ;# each top port has its own buffer

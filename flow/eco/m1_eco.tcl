@@ -189,12 +189,19 @@ set logic {
 }
 
 # CANCEL GATE
-# A strong pin buffer keeps driving the cancel's fan-out wire, and the gate stands ahead of it
-# behind a spare buffer for the pin: in one layout, where that wire ran 150 um from a BUFx12f,
-# the AND2 driving it cost 118 ps, against the 85 ps that the cancel's paths had. A pin buffer
-# no stronger than the AND2 drives the gate alone, and the gate takes its loads.
-regexp {^BUFx(\d+)} [[$cancel_buffer getMaster] getName] - cancel_drive
-set gate_ahead [expr {$cancel_drive > 2}]
+# Where the pin's buffer drives a long wire, it keeps driving it, and the gate stands ahead of
+# it behind a spare buffer for the pin: in one layout, where that wire ran 150 um from a
+# BUFx12f, the AND2 driving it cost 118 ps, against the 85 ps that the cancel's paths had.
+# Otherwise the pin's buffer drives the gate alone, and the gate takes its loads, which costs
+# the AND2 alone: the spare buffer ahead of it took another 26 ps where the wire was short.
+set cancel_reach 0.0
+lassign [centre $cancel_buffer] buffer_x buffer_y
+foreach iterm [[pin_net $cancel_buffer Y] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [$iterm getInst]] load_x load_y
+    set cancel_reach [expr {max($cancel_reach, abs($load_x - $buffer_x) + abs($load_y - $buffer_y))}]
+}
+set gate_ahead [expr {$cancel_reach > 20.0}]
 if {$gate_ahead} {
     lappend logic ld_cancel_pin buf {A cancel_port} cancel
     lappend logic ld_cancel_kept and {A ld_cancel_pin B spec_off_sync2_n} cancel
@@ -270,7 +277,8 @@ if {$gate_ahead} {
     lappend changed [dict get $signals cancel_buffered]
 }
 $cancel_port setDoNotTouch 1
-puts "cancel gate [expr {$gate_ahead ? {ahead of} : {after}}] the pin's buffer [[$cancel_buffer getMaster] getName]"
+puts [format "cancel gate %s the pin's buffer %s, whose farthest load is %.1f um away" \
+    [expr {$gate_ahead ? {ahead of} : {after}}] [[$cancel_buffer getMaster] getName] $cancel_reach]
 lappend changed [dict get $signals spec_off_n] [dict get $signals spec_off_sync1_n] [dict get $signals spec_off_sync2_n]
 
 # MAP

@@ -142,7 +142,9 @@ Hand-off views
 ``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, one folder
 for each revision and level (``base/isq_top``, ``final/isq_bank`` and so on). The paths below are
 inside a revision's folder. The top's timing views hold its own
-paths and treat the partitions as their views give them.
+paths and treat the partitions as their views give them. Revision ``m1`` has only ``m1/isq_top``:
+its partitions are the final revision's, and its top differs from the final top in metal and
+vias alone (runs record Metal-only change).
 
 =========  ========================================  ==============================================
 view       path                                      contents

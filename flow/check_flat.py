@@ -69,6 +69,11 @@ def main():
                 failed = True
                 continue
             print(f"INFO {corner} {name} {figures[name]:.1f} (clock-gate pin as capture, not held)")
+        if "idle_spare_pins" not in figures:
+            print(f"FAIL {corner} idle_spare_pins: missing from {path}")
+            failed = True
+        else:
+            print(f"INFO {corner} idle spare flops {figures['idle_spare_pins']:.0f} (data tied, not counted in the skew)")
     print("flat timing " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

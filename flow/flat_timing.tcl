@@ -192,8 +192,20 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
     # late arrival.
     set arrivals {}
     set macro_pins {}
+    # A spare flop whose data input is still tied takes part in no functional path, so its arrival
+    # is reported apart and not held to the skew target. A spare that a change has taken counts.
+    set idle_spares {}
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+            set data [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "name == D"]]
+            set drivers [get_pins -quiet -of_objects $data -filter "direction == output"]
+            if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+                lappend idle_spares [list $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+                continue
+            }
+        }
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {![string is double -strict $late] || ![string is double -strict $early]} {
@@ -225,6 +237,14 @@ if {[info exists ::env(FLAT_EXTRACT)]} {
     foreach entry $macro_pins {
         puts $report [format "SRAM %s early %.1f late %.1f" {*}$entry]
     }
+    if {[llength $idle_spares]} {
+        set early [lmap entry $idle_spares {lindex $entry 1}]
+        set late [lmap entry $idle_spares {lindex $entry 2}]
+        puts $report [format "idle spare flops, not counted: %d pins, early %.1f to %.1f, late %.1f to %.1f" \
+            [llength $idle_spares] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    }
+    dict set summary idle_spare_pins [llength $idle_spares]
     foreach {side index} {early 1 late 2} {
         set sorted [lsort -real -index $index $all]
         lassign [lindex $sorted 0] first

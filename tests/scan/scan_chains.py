@@ -296,6 +296,10 @@ def trace(module, chains, partitions):
                    for _, length, _, out in steps(module.find(net)) if length == 0) or \
             any(length > 0 for _, length, _, _ in steps(module.find(net)))
 
+    # Hold repair strings up to nine buffers between spare flops whose clocks differ, so a run of
+    # buffers counts as the chain's where it reaches a flop or a port within this many cells.
+    reach = 32
+
     results = {}
     used = set()
     for index in range(chains):
@@ -308,7 +312,7 @@ def trace(module, chains, partitions):
         flops = []
         while True:
             ends = port_of.get(net, [])
-            candidates = [step for step in steps(net) if step[1] > 0 or (step[3] and leads_on(step[3], 8))]
+            candidates = [step for step in steps(net) if step[1] > 0 or (step[3] and leads_on(step[3], reach))]
             if ends and not candidates:
                 break
             if ends and candidates:

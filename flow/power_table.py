@@ -50,13 +50,17 @@ def main():
     parser.add_argument("--after", nargs=2, metavar=("RUNS", "BUILD"), required=True)
     parser.add_argument("--allowance-mw", type=float, default=0.0,
                         help="SRAM power that the after runs add to the Liberty view, counted in the steer and the top")
+    parser.add_argument("--before-allowance-mw", type=float, default=0.0,
+                        help="the same for the before runs")
+    parser.add_argument("--labels", nargs=2, default=["1.0.1", "1.1"], metavar=("BEFORE", "AFTER"))
     args = parser.parse_args()
     suffix = "_final" if args.revision == "final" else ""
 
     rows = []
     sides = {}
-    for side, (runs, build) in (("1.0.1", args.before), ("1.1", args.after)):
-        allowance = args.allowance_mw if side == "1.1" else 0.0
+    before, after = args.labels
+    for side, (runs, build) in ((before, args.before), (after, args.after)):
+        allowance = args.allowance_mw if side == after else args.before_allowance_mw
         shares = slvt(build, suffix)
         skew = flat(build, suffix)
         sides[side] = (shares, skew)

@@ -54,7 +54,33 @@ the cause and the fix.
 18 release 1.1, final                 isq_bank   sign-off        +10.3     0         +12.2      12   0
 18                                    isq_steer  sign-off        +28.3     0         +12.3      19   0
 18                                    isq_top    sign-off        +45.2     0         +11.2      0    0
+19 spare flops on the tree            isq_top f  detailed route  -1.8      -1.8      +13.9                Metal-only change
+20 spare flops on their nearest leaf  isq_steer  detailed route  -5.9      -14.8
+20                                    m1 top     ECO             +23.2     0         -7.3
+21 change's clusters on the tree      m1 top     ECO             +27.1     0         +13.1                Metal-only change
+22 cluster buffers above the leaves   isq_top    detailed route  +6.3      0         -3.1                 Metal-only change
+23 buffers at far clusters            isq_top f  threshold       +46.4     0         +14.5                Metal-only change
+23                                    m1 top     ECO             +29.9     0         +14.5
+24 buffers beside every leaf          isq_top f  detailed route  -14.2               +13.8                Metal-only change
+25 buffers beside far leaves          isq_top    threshold       +31.4     0         +12.7                Metal-only change
+26 two buffers, 15% slew margin       isq_top f  threshold       +30.5     0         +13.8                Metal-only change
+27 top slew margin 30%                isq_top    sign-off slack  -17.2     -17.2                          Metal-only change
+28 top repair margin 60 ps            isq_top    sign-off slack  +25.0     0         +12.2                Metal-only change
+29 top slew margin 50%                m1 top     sign-off slack  -3.2      -3.2      +13.2                Metal-only change
+29 cancel gate after a near buffer    m1 top     sign-off slack  +19.7     0         +13.2
+30 release 1.2, base                  isq_bank   sign-off        +13.8     0         +13.4                Metal-only change
+30                                    isq_steer  sign-off        +27.1     0         +11.4
+30                                    isq_top    sign-off        +36.8     0         +12.2
+30 release 1.2, final                 isq_bank   sign-off        +7.3      0         +12.8                Metal-only change
+30                                    isq_steer  sign-off        +27.1     0         +12.9
+30                                    isq_top    sign-off        +35.6     0         +13.2
+30 release 1.2, m1                    m1 top     sign-off        +19.7     0         +13.2                Metal-only change
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
+
+Rows 19 to 30 are release 1.2's (runs record Metal-only change), where ``isq_top f`` is the final
+top and ``m1 top`` the top of revision m1. Runs 19 to 26 were judged at the stage named, or by
+sign-off's timing and electrical checks alone for the slew and clock-slew misses that the record
+gives, and run 30 is the record run of release 1.2, every level rebuilt from a clean checkout.
 
 Rows 14 to 18 are release 1.1's (runs record Power recovery). Row 14's overflow was not kept, and
 row 17's ``isq_top f`` is the final revision's top. Run 16's top was judged only by the sign-off

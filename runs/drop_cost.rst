@@ -3,14 +3,14 @@ Drop cost of the final revision
 
 The final RTL drop makes load-tag wakeups speculative for two cycles. It was built as an ECO on the
 frozen base: the same outlines, pins, partition places, SRAM places and supply grid, each level
-synthesized from the patched RTL and laid out on its base floorplan database. The figures below are release 1.1's, so that both revisions come from one release: the sign-off
-reports of the ``--release`` run of release 1.1 (run 18's build, figures equal to its record) and
-the stage reports of that build (``5_place.rpt`` after placement, ``8_vt.rpt`` after routing and
-the threshold stage), written by ``flow/drop_cost.py`` and pasted here. Power counts the 12 mW
-that the steer's limits add to its SRAMs in both revisions. The prose on cause and fix was written
-for release 1.0.1 and still holds; the bank's SLVT share after the threshold stage is 15.2% at
-base and 21.3% final (24.9% in release 1.0.1), and the list below the tables gives release 1.0.1's
-changes.
+synthesized from the patched RTL and laid out on its base floorplan database. The figures below are release 1.2's, so that both revisions come from one release: the sign-off
+reports of the record run of release 1.2 (run 30) and the stage reports of that build
+(``5_place.rpt`` after placement, ``8_vt.rpt`` after routing and the threshold stage), written by
+``flow/drop_cost.py`` and pasted here. Both revisions carry the spare clusters of release 1.2.
+Power counts the 12 mW that the steer's limits add to its SRAMs in both revisions. The prose on
+cause and fix was written for release 1.0.1 and still holds; the bank's SLVT share after the
+threshold stage is 15.7% at base and 21.0% final (24.9% in release 1.0.1), and the list below the
+tables gives release 1.0.1's changes.
 
 Cause and fix
 -------------
@@ -51,20 +51,20 @@ figure                        base           final
 ============================  =============  =============
 verdict                       PASS           PASS
 synthesized cells             17,607         18,713
-placed cells                  21,196         22,878
-cell area (um2)               3,022          3,257
-utilization (%)               55.3           59.6
-placed WNS / TNS at SS (ps)   +20.9 / 0.0    +20.0 / 0.0
-setup at SS (ps)              +10.4          +10.3
+placed cells                  21,509         22,846
+cell area (um2)               3,061          3,231
+utilization (%)               56.0           59.1
+placed WNS / TNS at SS (ps)   +24.3 / 0.0    +19.9 / 0.0
+setup at SS (ps)              +13.8          +7.3
 setup TNS at SS, routed (ps)  0.0            0.0
-hold at SS / FF (ps)          +29.6 / +12.3  +34.2 / +12.2
-SLVT share (%)                15.3           21.3
-power in the workload (mW)    6.72           7.51
-IR drop (%)                   0.30           0.35
-wire length (mm)              182.9          213.0
+hold at SS / FF (ps)          +32.1 / +13.4  +32.6 / +12.8
+SLVT share (%)                15.7           21.0
+power in the workload (mW)    6.83           7.26
+IR drop (%)                   0.34           0.27
+wire length (mm)              183.5          209.6
 ============================  =============  =============
 
-Worst setup path at SS: base ``ld_tag[9] to g_entry[10].u_entry.ready[1]$_SDFF_PP0_/D``, final ``ld_tag[4] to g_entry[12].u_entry.load_mask[0]$_DFF_P_/D``.
+Worst setup path at SS: base ``ld_tag[13] to g_entry[22].u_entry.ready[1]$_SDFF_PP0_/D``, final ``ld_tag[12] to g_entry[15].u_entry.load_mask[0]$_DFF_P_/D``.
 
 isq_steer
 ~~~~~~~~~
@@ -74,20 +74,20 @@ figure                        base           final
 ============================  =============  =============
 verdict                       PASS           PASS
 synthesized cells             30,723         32,723
-placed cells                  36,770         38,965
-cell area (um2)               4,608          4,866
-utilization (%)               59.4           62.2
-placed WNS / TNS at SS (ps)   +44.1 / 0.0    +55.9 / 0.0
-setup at SS (ps)              +24.2          +28.3
+placed cells                  37,302         39,197
+cell area (um2)               4,722          4,848
+utilization (%)               60.6           62.0
+placed WNS / TNS at SS (ps)   +54.8 / 0.0    +66.7 / 0.0
+setup at SS (ps)              +27.1          +27.1
 setup TNS at SS, routed (ps)  0.0            0.0
-hold at SS / FF (ps)          +30.3 / +12.3  +35.8 / +12.3
-SLVT share (%)                10.9           8.4
-power in the workload (mW)    26.15          27.21
-IR drop (%)                   0.53           0.48
-wire length (mm)              340.7          360.4
+hold at SS / FF (ps)          +36.6 / +11.4  +33.7 / +12.9
+SLVT share (%)                5.7            6.8
+power in the workload (mW)    26.35          26.86
+IR drop (%)                   0.48           0.42
+wire length (mm)              342.3          358.4
 ============================  =============  =============
 
-Worst setup path at SS: base ``alloc_valid_q[16]$_SDFF_PP0_/QN to held_q[0]$_SDFF_PP0_/D``, final ``alloc_valid_q[18]$_SDFF_PP0_/QN to u_wbuf.count_q[2]$_SDFF_PP0_/D``.
+Worst setup path at SS: base ``u_scoreboard.clear_tag_q[11]$_SDFF_PP0_/QN to u_wbuf.head_lap_q$_SDFF_PP0_/D``, final ``staged_q$_SDFFE_PP0P_/QN to s2_ready_q[7]$_SDFF_PP0_/D``.
 
 isq_top
 ~~~~~~~
@@ -97,20 +97,20 @@ figure                        base           final
 ============================  =============  =============
 verdict                       PASS           PASS
 synthesized cells             3,210          3,210
-placed cells                  6,155          6,237
-cell area (um2)               762            769
-utilization (%)               75.7           75.8
-placed WNS / TNS at SS (ps)   +80.9 / 0.0    +73.9 / 0.0
-setup at SS (ps)              +40.5          +45.2
+placed cells                  7,742          7,995
+cell area (um2)               907            933
+utilization (%)               76.1           76.1
+placed WNS / TNS at SS (ps)   +73.3 / 0.0    +76.6 / 0.0
+setup at SS (ps)              +36.8          +35.6
 setup TNS at SS, routed (ps)  0.0            0.0
-hold at SS / FF (ps)          +47.0 / +14.9  +48.1 / +11.2
-SLVT share (%)                0.2            0.3
-power in the workload (mW)    57.86          62.22
-IR drop (%)                   0.97           1.07
-wire length (mm)              275.7          279.5
+hold at SS / FF (ps)          +40.6 / +12.2  +42.9 / +13.2
+SLVT share (%)                0.7            0.6
+power in the workload (mW)    59.49          62.10
+IR drop (%)                   1.14           1.21
+wire length (mm)              282.9          274.5
 ============================  =============  =============
 
-Worst setup path at SS: base ``u_steer/alloc_uop[416] to u_bank3/alloc_uop[416]``, final ``ld_tag[4] to u_bank3/ld_tag[4]``.
+Worst setup path at SS: base ``u_wake3.wake_tag[9]$_SDFF_PP0_/QN to u_bank0/wake_tag[57]``, final ``scan_in[0] to u_steer/scan_in[0]``.
 
 strip
 ~~~~~
@@ -120,10 +120,10 @@ The top and four banks and the steer, each counted once a placement. The power i
 ==========================  =======  =======  ======
 figure                      base     final    change
 ==========================  =======  =======  ======
-placed cells                127,709  136,714  +7.1%
-cell area (um2)             17,457   18,664   +6.9%
-power in the workload (mW)  57.9     62.2     +7.5%
-wire length (mm)            1348.1   1491.9   +10.7%
+placed cells                131,080  138,576  +5.7%
+cell area (um2)             17,874   18,703   +4.6%
+power in the workload (mW)  59.5     62.1     +4.4%
+wire length (mm)            1359.2   1471.5   +8.3%
 ==========================  =======  =======  ======
 
 What changed where in release 1.0.1

@@ -285,7 +285,9 @@ head-window rounds stopped on three changes of the model's kept bit and shadow t
 files pass.
 
 The mutants that survive in the sign-off runs of release 1.1 (run 18) are all of the kinds listed
-above, which change no output under legal traffic:
+above, which change no output under legal traffic. The record run of release 1.2 (run 30), on RTL
+unchanged since, left the same survivors in the steer and the final bank and top, and the m1 top
+none:
 
 * Bank, both revisions: the reset values of an entry's source tags and port, which its write
   loads together with the valid bit.

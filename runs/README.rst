@@ -75,12 +75,14 @@ the cause and the fix.
 30                                    isq_steer  sign-off        +27.1     0         +12.9
 30                                    isq_top    sign-off        +35.6     0         +13.2
 30 release 1.2, m1                    m1 top     sign-off        +19.7     0         +13.2                Metal-only change
+31 release run of 0a29c3a            all seven  sign-off        as 30                                    Metal-only change
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 19 to 30 are release 1.2's (runs record Metal-only change), where ``isq_top f`` is the final
 top and ``m1 top`` the top of revision m1. Runs 19 to 26 were judged at the stage named, or by
 sign-off's timing and electrical checks alone for the slew and clock-slew misses that the record
-gives, and run 30 is the record run of release 1.2, every level rebuilt from a clean checkout.
+gives, run 30 is the record run of release 1.2, every level rebuilt from a clean checkout, and run 31
+the ``--release`` run on the release commit in the same build, with figures equal to run 30's.
 
 Rows 14 to 18 are release 1.1's (runs record Power recovery). Row 14's overflow was not kept, and
 row 17's ``isq_top f`` is the final revision's top. Run 16's top was judged only by the sign-off

@@ -75,7 +75,7 @@ the cause and the fix.
 30                                    isq_steer  sign-off        +27.1     0         +12.9
 30                                    isq_top    sign-off        +35.6     0         +13.2
 30 release 1.2, m1                    m1 top     sign-off        +19.7     0         +13.2                Metal-only change
-31 release run of 0a29c3a            all seven  sign-off        as 30                                    Metal-only change
+31 release run of 0a29c3a             all seven  sign-off        as 30                                    Metal-only change
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 19 to 30 are release 1.2's (runs record Metal-only change), where ``isq_top f`` is the final

@@ -297,8 +297,9 @@ ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_TREES     := rtl model tb tests constraints
 FINAL_TARGETS := isq_bank=53 isq_steer=0 isq_top=0
 
+# The grade's own tests (tests/g1000) are no part of the revisions' sources.
 $(FINAL_SRC)/inputs.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort),final sources)
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' -not -path 'tests/g1000/*' | sort),final sources)
 
 $(FINAL_SRC)/applied: $(FINAL_SRC)/inputs.sha
 	@echo final sources from $(ECO_PATCHES)
@@ -551,16 +552,179 @@ signoff-isq_top-final-m1: flow-isq_top-m1 synth-isq_top-m1 $(foreach level,$(PAR
 bench-isq_top-final-m1: m1-src
 	signoff run signoff/isq_top_final_m1.toml --only lock,design,bench --out $(BENCH_OUT)/isq_top-final-m1-bench
 
+# SPEED GRADE 1000 MHZ
+# The grade is the m1 RTL with patches of its own (eco/g1000) at 1.0 GHz, on new base layers in
+# the 900 MHz final top's outline, pins and pin order. Its sources are the m1 sources with those
+# patches. Every level is synthesized from them and laid out by the shared stage scripts, which
+# read the grade's own settings in flow/g1000 after the level's: new partition outlines, and
+# the top's outline and pins from the 900 MHz floorplan. The grade's top reads the grade's
+# partitions. G_DIR and G_PATCHES may name another build and patch set.
+G_DIR     ?= build/g1000
+G_SRC     := $(G_DIR)/src
+G_PATCHES ?= $(sort $(wildcard eco/g1000/*.patch))
+G_LEVELS  := $(addsuffix -1000,$(LEVELS))
+g_cfg      = $(wildcard flow/g1000/$(1).cfg.tcl)
+g_design_files = $(subst build/g1000/,$(G_DIR)/,$(call design_files,$(1)_1000))
+
+$(G_SRC)/inputs.sha: $(M1_SRC)/applied FORCE
+	$(call stamp,$@,$(M1_SRC)/inputs.sha $(G_PATCHES),grade sources)
+
+$(G_SRC)/applied: $(G_SRC)/inputs.sha
+	@echo grade sources from $(G_PATCHES)
+	@rm -rf $(addprefix $(G_SRC)/,$(ECO_TREES))
+	@cp -r $(addprefix $(M1_SRC)/,$(ECO_TREES)) $(G_SRC)/
+	@rm -rf $(G_SRC)/tests/cases
+	@for patch in $(G_PATCHES); do patch -s -p1 -d $(G_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(G_SRC) && python3 model/gen_vectors.py --out tests/cases > vectors.log
+	@touch $@
+
+.PHONY: g1000-src
+g1000-src: $(G_SRC)/applied
+
+g_view_files = $(G_DIR)/$(1)/10_views_$(1).lef $(foreach corner,$(CORNERS),$(G_DIR)/$(1)/10_views_$(corner).lib)
+G_NEEDS_isq_top := $(foreach level,$(PARTITIONS),views-$(level)-1000)
+G_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call g_view_files,$(level)) $(G_DIR)/$(level)/$(FINAL_STAGE).gds)
+G_ENV_isq_top   := PARTITION_DIR=$(G_DIR)
+# The grade's top takes the 900 MHz top's outline and pins, which the final top keeps.
+G_FLOORPLAN_FROM_isq_top := build/isq_top/1_floorplan.odb
+
+# $(call g_stage_rules,level,stage,previous file,script)
+define g_stage_rules
+$(G_DIR)/$(1)/$(2).sha: $(3) $(G_NEEDS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $(G_FILES_$(1)) $(4) $$(FLOW_SHARED) $(call g_cfg,$(1)) flow/eco/merge_def.py flow/$(1).cfg.tcl $(G_SRC)/constraints/$(1).sdc $(G_SRC)/constraints/$(1)_shift.sdc,$(1) g1000 $(2) $$(PNR_SETTINGS))
+
+$(G_DIR)/$(1)/$(2).odb: $(G_DIR)/$(1)/$(2).sha
+	$$(call pnr_stage,$(1),$(G_DIR)/$(1),$(4))
+
+.PHONY: $(2)-$(1)-1000
+$(2)-$(1)-1000: $(G_DIR)/$(1)/$(2).odb
+endef
+
+define g_flow_rules
+$(G_DIR)/$(1)/%: private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/$(1).sdc $(G_ENV_$(1)) $(if $(call g_cfg,$(1)),GRADE_CFG=$(call g_cfg,$(1)))
+
+$(G_DIR)/$(1)/synth/inputs.sha: $(G_SRC)/applied FORCE
+	$$(call stamp,$$@,$$(call g_design_files,$(1)) $(G_SRC)/constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
+
+$(G_DIR)/$(1)/synth/$(1).v: $(G_DIR)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),$(G_DIR)/$(1),$$(call g_design_files,$(1)),$$(BLACKBOXES_$(1)))
+	@cat $(G_DIR)/$(1)/synth/counts.txt
+
+previous := $(G_DIR)/$(1)/synth/$(1).v $(G_FLOORPLAN_FROM_$(1))
+$(foreach stage,$(FLOW_STAGES),$$(eval $$(call g_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(G_DIR)/$(1)/$(stage).odb))
+
+$(G_DIR)/$(1)/10_views.sha: $(G_DIR)/$(1)/$(FINAL_STAGE).odb FORCE
+	$$(call stamp,$$@,$(G_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) $(call g_cfg,$(1)) flow/$(1).cfg.tcl $(G_SRC)/constraints/$(1).sdc,$(1) g1000 10_views $(CORNERS) $$(PNR_SETTINGS))
+
+$(call g_view_files,$(1)) &: $(G_DIR)/$(1)/10_views.sha
+	$$(call pnr_stage,$(1),$(G_DIR)/$(1),flow/10_views.tcl)
+
+.PHONY: synth-$(1)-1000 floorplan-$(1)-1000 place-$(1)-1000 flow-$(1)-1000 views-$(1)-1000 picture-$(1)-1000
+synth-$(1)-1000: $(G_DIR)/$(1)/synth/$(1).v
+floorplan-$(1)-1000: $(G_DIR)/$(1)/1_floorplan.odb
+place-$(1)-1000: $(G_DIR)/$(1)/$(PLACED_STAGE).odb
+views-$(1)-1000: $(call g_view_files,$(1))
+flow-$(1)-1000: $(G_DIR)/$(1)/$(FINAL_STAGE).odb views-$(1)-1000
+
+picture-$(1)-1000: $(G_DIR)/$(1)/$(FINAL_STAGE).odb
+	DESIGN=$(1) BUILD_DIR=$(G_DIR)/$(1) STAGE=$(FINAL_STAGE) $(G_ENV_$(1)) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > $(G_DIR)/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call g_flow_rules,$(level))))
+
+.PHONY: flow-1000
+flow-1000: $(foreach level,$(LEVELS),flow-$(level)-1000)
+
+# BANK COMPARISON
+# The grade's bank against the m1 bank, cycle by cycle at its ports. The bank whose producer
+# bits are set only at the consumer's write must fail it.
+BANK_CMP_DIR ?= build/bank_compare
+
+.PHONY: check-bank-compare check-bank-compare-naive
+check-bank-compare: g1000-src m1-src
+	BANK_CMP_DIR=$(BANK_CMP_DIR) bash tools/bank_compare.sh $(G_SRC) $(M1_SRC)
+
+# Only a mismatch that the bench reports counts: a run that could not start is no catch.
+check-bank-compare-naive: g1000-src m1-src
+	@mkdir -p $(BANK_CMP_DIR)/naive; if BANK_CMP_DIR=$(BANK_CMP_DIR)/naive bash tools/bank_compare.sh --dut-patch tests/g1000/naive.patch \
+		$(G_SRC) $(M1_SRC) > $(BANK_CMP_DIR)/naive/runs.log 2>&1; then echo "the comparison passed the naive bank"; exit 1; fi
+	@grep -E 'BANK_COMPARE FAIL seed [0-9]+ cycle [0-9]+' $(BANK_CMP_DIR)/naive/runs.log || \
+		{ cat $(BANK_CMP_DIR)/naive/runs.log; echo "the naive bank's runs failed without a mismatch"; exit 1; }
+
+# Flat timing of the grade's strip.
+G_FLAT_DIR       := $(G_DIR)/flat
+G_FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(G_FLAT_DIR)/$(corner).txt)
+$(G_FLAT_SUMMARIES): private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/isq_top.sdc PARTITION_DIR=$(G_DIR)
+
+$(G_FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),$(G_DIR)/$(level)/$(FINAL_STAGE).odb) \
+		$(foreach level,$(PARTITIONS),$(call g_view_files,$(level))) \
+		flow/flat_timing.tcl $(FLOW_SHARED) flow/isq_top.cfg.tcl $(G_SRC)/constraints/isq_top.sdc
+	@mkdir -p $(G_FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do echo grade flat timing at $$corner; \
+		FLAT_CORNER=$$corner $(call pnr_command,isq_top,$(G_FLAT_DIR),flow/flat_timing.tcl) > $(G_FLAT_DIR)/flat_timing_$$corner.log 2>&1 || \
+		{ tail -30 $(G_FLAT_DIR)/flat_timing_$$corner.log; exit 1; }; done
+
+# Own checks of the grade. Its floorplan check holds the top to the 900 MHz final top's outline,
+# rows, pins and taps; the partitions have no utilization target on the grade's outlines.
+.PHONY: check-flat-1000 check-slvt-1000 check-spares-1000
+check-flat-1000: $(G_FLAT_SUMMARIES)
+	python3 flow/check_flat.py $(G_FLAT_DIR)
+
+check-slvt-1000: flow-1000
+	python3 flow/check_slvt.py $(foreach level,$(LEVELS),$(level)=$(G_DIR)/$(level)/$(FINAL_STAGE).def)
+
+check-spares-1000: flow-1000
+	python3 flow/spare_table.py $(call spare_args,$(G_DIR)) --rst $(G_DIR)/spares.rst
+
+define g_check_rules
+.PHONY: check-floorplan-$(1)-1000 check-reset-$(1)-1000 check-scan-$(1)-1000 check-vt-$(1)-1000
+check-vt-$(1)-1000: flow-$(1)-1000
+	python3 flow/check_vt.py $(G_DIR)/$(1)/8_drt.def $(G_DIR)/$(1)/8_vt.def
+
+check-floorplan-$(1)-1000: place-$(1)-1000 $(if $(filter isq_top,$(1)),flow-isq_top-final)
+	$(if $(call g_cfg,$(1)),GRADE_CFG=$(call g_cfg,$(1))) python3 flow/check_floorplan.py $(1) $(G_DIR)/$(1)/$(PLACED_STAGE).def \
+		--target 0 $(if $(filter isq_top,$(1)),--slot $(FINAL_DIR)/isq_top/$(FINAL_STAGE).def)
+
+check-reset-$(1)-1000: $(foreach level,$(LEVELS),synth-$(level)-1000) g1000-src
+	OWN_CHECKS_DIR=$(G_DIR)/own_checks RESET_X_BENCHES=$(G_SRC)/tests/reset_x bash tools/reset_x.sh $(1) netlist \
+		$(foreach level,$(LEVELS),$(level)=$(G_DIR)/$(level)/synth/$(level).v)
+
+check-scan-$(1)-1000: flow-$(1)-1000 $(if $(filter isq_top,$(1)),flow-1000)
+	OWN_CHECKS_DIR=$(G_DIR)/own_checks bash tools/scan_flush.sh $(1) \
+		$(foreach level,$(LEVELS),$(level)=$(G_DIR)/$(level)/$(FINAL_STAGE).def)
+endef
+$(foreach level,$(LEVELS),$(eval $(call g_check_rules,$(level))))
+
+G_OWN_CHECKS := check-bank-compare check-slvt-1000 check-flat-1000 check-spares-1000 $(foreach level,$(LEVELS),check-vt-$(level)-1000 check-floorplan-$(level)-1000 check-reset-$(level)-1000 check-scan-$(level)-1000)
+
+# Sign-off, bench and early check of the grade, each level with its own configuration.
+define g_signoff_rules
+.PHONY: signoff-$(1)-1000 bench-$(1)-1000 early-$(1)-1000
+signoff-$(1)-1000: flow-$(1)-1000 $(if $(filter isq_top,$(1)),flow-isq_top-final $(foreach level,$(PARTITIONS),signoff-$(level)-1000))
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1)_1000.toml --out $(SIGNOFF_OUT)/$(1)_1000 $(SIGNOFF_FLAGS)
+
+bench-$(1)-1000: g1000-src
+	signoff run signoff/$(1)_1000.toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-1000-bench
+
+early-$(1)-1000: synth-$(1)-1000 $(if $(filter isq_bank,$(1)),place-isq_bank-1000)
+	signoff run signoff/$(1)_1000.toml --early $(if $(filter isq_bank,$(1)),$(G_DIR)/isq_bank/$(PLACED_STAGE).def,$(G_DIR)/$(1)/synth/$(1).v) --out $(EARLY_OUT)/$(1)-1000-early
+endef
+$(foreach level,$(LEVELS),$(eval $(call g_signoff_rules,$(level))))
+
+.NOTPARALLEL: signoff-1000
+signoff-1000: $(foreach level,$(LEVELS),signoff-$(level)-1000)
+
 # Both revisions, the base first, then the project's own checks of both. With -k a failing check
 # leaves the others to run.
 .NOTPARALLEL: signoff signoff-base own-checks
 signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
-own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS)
-signoff: signoff-base signoff-final own-checks
+own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS) $(G_OWN_CHECKS)
+signoff: signoff-base signoff-final signoff-1000 own-checks
 
 # CI
 ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs final)
+	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs final m1 g1000)

@@ -10,12 +10,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# A top takes its height from the stack of partitions and channels.
-if {[llength $partition_stack]} {
-    set partitions {}
-    foreach master $partition_stack {
-        lappend partitions {*}[sorted_by_name [instances_of $master]]
-    }
+# A level that takes another layout's slot (frozen_def) keeps its outline and signal pins.
+# Otherwise a top takes its height from the stack of partitions and channels.
+set partitions {}
+foreach master $partition_stack {
+    lappend partitions {*}[sorted_by_name [instances_of $master]]
+}
+if {$frozen_def ne ""} {
+    puts [exec python3 flow/g1000/frozen_pins.py $frozen_def $build_dir/1_floorplan_frozen.tcl]
+    source $build_dir/1_floorplan_frozen.tcl
+} elseif {[llength $partition_stack]} {
     set stack_height [expr {$channel_north + $channel_south + $channel_between * ([llength $partitions] - 1)}]
     foreach inst $partitions {
         set stack_height [expr {$stack_height + double([[$inst getMaster] getHeight]) / $dbu}]
@@ -46,6 +50,11 @@ if {[llength $partition_stack]} {
         $inst setPlacementStatus FIRM
         set y [expr {$y - $channel_between}]
     }
+    set south [expr {$y + $channel_between}]
+    if {$south < 0 || $south > $channel_max} {
+        error [format "the south channel is %.3f um, outside 0 to %.1f um" $south $channel_max]
+    }
+    puts [format "south channel %.3f um" $south]
 }
 
 # SRAMS
@@ -150,8 +159,15 @@ proc place_pin_group {edge layer anchor from to items} {
     }
 }
 
-foreach group $pin_groups {
-    place_pin_group {*}$group
+if {$frozen_def ne ""} {
+    foreach pin $frozen_pins {
+        lassign $pin port layer location size
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    }
+} else {
+    foreach group $pin_groups {
+        place_pin_group {*}$group
+    }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

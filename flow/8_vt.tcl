@@ -428,8 +428,13 @@ if {$port_guard > 0} {
     set sdc_file $own_sdc_file
     read_late_constraints
 }
+# A trial (FLOW_TRIAL set) goes on past a miss, so that the levels above it can be placed.
 if {[worst_slack -max -corner $slow_corner] < 0.0} {
-    error [format "setup at SS %.2f ps against the level's own constraints" [worst_slack -max -corner $slow_corner]]
+    set miss [format "setup at SS %.2f ps against the level's own constraints" [worst_slack -max -corner $slow_corner]]
+    if {![info exists ::env(FLOW_TRIAL)]} {
+        error $miss
+    }
+    puts "WARNING: $miss, kept in this trial"
 }
 report_corners 8_vt [list port_guard_ps $port_guard slvt_pct_before [format %.1f $slvt_before] cells_to_lvt $to_lvt cells_to_rvt $to_rvt \
     vt_margin_ps $vt_margin leakage_tt_mw_before [format %.4f $leakage_before] \

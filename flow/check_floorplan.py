@@ -125,6 +125,7 @@ def read_settings(design, build_dir):
         "set macro_lef_files {}",
         "set macro_lib_files {}",
         f"source {{{path}}}",
+        *([f"source {{{os.environ['GRADE_CFG']}}}"] if os.environ.get("GRADE_CFG") else []),
         "foreach name {%s} {" % " ".join(SETTING_NAMES),
         "    if {[info exists $name]} { puts \"$name\\t[set $name]\" }",
         "}",
@@ -754,6 +755,25 @@ def frozen_items(path, masters, tap_cell):
             for item, values in items.items()}
 
 
+def check_slot(path, slot_path):
+    layout = read_def(path)
+    slot = read_def(slot_path)
+    if layout["die"] != slot["die"]:
+        fail(f"outline differs from {slot_path}")
+    else:
+        passed(f"outline equal to {slot_path}")
+
+    def pin_place(pin):
+        return pin and (pin["direction"], pin["use"], sorted(pin["shapes"]))
+
+    moved = [name for name, pin in slot["pins"].items() if pin_place(layout["pins"].get(name)) != pin_place(pin)]
+    moved += [name for name in layout["pins"] if name not in slot["pins"]]
+    if moved:
+        fail(f"{len(moved)} pins differ from {slot_path}, first {moved[:5]}")
+    else:
+        passed(f"{len(slot['pins'])} pins equal to {slot_path}")
+
+
 def check_frozen_prints(path, print_path, masters, tap_cell):
     with open(print_path) as channel:
         frozen = json.load(channel)
@@ -775,6 +795,7 @@ def main():
     parser.add_argument("placed", nargs="?", help="placed DEF, by default the level's own")
     parser.add_argument("--target", type=float, help="utilization target in percent, in place of the settings'")
     parser.add_argument("--base", help="the base revision's build folder, whose floorplan this layout keeps")
+    parser.add_argument("--slot", help="a layout whose outline and pins this layout keeps, while its partitions move")
     parser.add_argument("--frozen", help="folder of a release's floorplan digests (LEVEL_STAGE.json) that this layout keeps")
     parser.add_argument("--write-frozen", nargs=2, metavar=("RELEASE", "FOLDER"),
                         help="write this build's floorplan digests for RELEASE into FOLDER, and check nothing")
@@ -822,6 +843,10 @@ def main():
             for path in (placed_path, build_dir / "9_finish.def"):
                 if path.is_file() or path == placed_path:
                     check_frozen_prints(path, Path(args.frozen) / f"{design}_{path.stem}.json", masters, tap_cell)
+        if args.slot:
+            for path in (placed_path, build_dir / "9_finish.def"):
+                if path.is_file() or path == placed_path:
+                    check_slot(path, Path(args.slot))
         if args.base:
             for path in (placed_path, build_dir / "9_finish.def"):
                 if path.is_file() or path == placed_path:

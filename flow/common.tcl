@@ -35,7 +35,13 @@ set macro_straps {}
 set strap_spacing {}
 set signal_wire_layers {}
 set spare_balanced {}
+set frozen_def ""
 source flow/$design.cfg.tcl
+
+# A speed grade's own settings follow the level's.
+if {[info exists ::env(GRADE_CFG)]} {
+    source $::env(GRADE_CFG)
+}
 
 proc read_libraries {} {
     foreach lef [concat $::lef_files $::macro_lef_files] {

@@ -1,0 +1,105 @@
+include = "signoff/isq_steer_1000.limits.toml"
+design = "designs/isq_steer_1000.json"
+
+[files]
+synth = "build/g1000/isq_steer/synth/isq_steer.v"
+def = "build/g1000/isq_steer/9_finish.def"
+gds = "build/g1000/isq_steer/9_finish.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/g1000/src/constraints/isq_steer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/g1000/src/constraints/isq_steer_shift.sdc"]
+
+# MACROS
+# The platform's model of this SRAM has the wrong ports, so the project's own model stands in.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+# FINAL REVISION
+# A registered grant can rest on no load of the cycle just before it, so bit 0 of each slot's
+# shadow is always 0 and the top drives it low.
+[[allow]]
+what = "unread_input"
+names = [
+    "wake_shadow[0]", "wake_shadow[2]", "wake_shadow[4]", "wake_shadow[6]",
+    "wake_shadow[8]", "wake_shadow[10]", "wake_shadow[12]", "wake_shadow[14]",
+]
+reason = "bit 0 of every registered grant's shadow names a load cycle that no grant rests on, and the top drives it 0"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived in the partition's constraints from the plan's wire and logic estimates.
+# Each keeps its share of the 900 MHz block's period until flat timing of the grade sets them.
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.477]
+output_ns = [0.0, 0.477]
+
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+output_ns = [0.0, 0.793]
+
+[[timing.port]]
+name = "wake_*"
+modes = ["func"]
+input_ns = [0.0, 0.747]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.770]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.671]
+
+[[timing.port]]
+name = "credit"
+modes = ["func"]
+input_ns = [0.0, 0.180]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.765]
+output_ns = [0.0, 0.748]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -558,7 +558,9 @@ bench-isq_top-final-m1: m1-src
 # patches. Every level is synthesized from them and laid out by the shared stage scripts, which
 # read the grade's own settings in flow/g1000 after the level's: new partition outlines, and
 # the top's outline and pins from the 900 MHz floorplan. The grade's top reads the grade's
-# partitions. G_DIR and G_PATCHES may name another build and patch set.
+# partitions. G_DIR and G_PATCHES may name another build and patch set, and G_FLOORPLAN=900
+# lays every level out on its 900 MHz floorplan without the grade's settings, as the trial did.
+G_FLOORPLAN ?= grade
 G_DIR     ?= build/g1000
 G_SRC     := $(G_DIR)/src
 G_PATCHES ?= $(sort $(wildcard eco/g1000/*.patch))
@@ -601,7 +603,7 @@ $(2)-$(1)-1000: $(G_DIR)/$(1)/$(2).odb
 endef
 
 define g_flow_rules
-$(G_DIR)/$(1)/%: private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/$(1).sdc $(G_ENV_$(1)) $(if $(call g_cfg,$(1)),GRADE_CFG=$(call g_cfg,$(1)))
+$(G_DIR)/$(1)/%: private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/$(1).sdc $(G_ENV_$(1)) $(if $(G_FLOORPLAN:900=),$(if $(call g_cfg,$(1)),GRADE_CFG=$(call g_cfg,$(1))))
 
 $(G_DIR)/$(1)/synth/inputs.sha: $(G_SRC)/applied FORCE
 	$$(call stamp,$$@,$$(call g_design_files,$(1)) $(G_SRC)/constraints/$(1).sdc $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS))
@@ -610,8 +612,14 @@ $(G_DIR)/$(1)/synth/$(1).v: $(G_DIR)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$(G_DIR)/$(1),$$(call g_design_files,$(1)),$$(BLACKBOXES_$(1)))
 	@cat $(G_DIR)/$(1)/synth/counts.txt
 
-previous := $(G_DIR)/$(1)/synth/$(1).v $(G_FLOORPLAN_FROM_$(1))
-$(foreach stage,$(FLOW_STAGES),$$(eval $$(call g_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(G_DIR)/$(1)/$(stage).odb))
+ifeq ($(G_FLOORPLAN),900)
+$(G_DIR)/$(1)/1_floorplan.odb: private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/$(1).sdc $(G_ENV_$(1)) BASE_DIR=build/$(1)
+$$(eval $$(call g_stage_rules,$(1),1_floorplan,$(G_DIR)/$(1)/synth/$(1).v build/$(1)/1_floorplan.odb,flow/eco/1_floorplan.tcl))
+else
+$$(eval $$(call g_stage_rules,$(1),1_floorplan,$(G_DIR)/$(1)/synth/$(1).v $(G_FLOORPLAN_FROM_$(1)),flow/1_floorplan.tcl))
+endif
+previous := $(G_DIR)/$(1)/1_floorplan.odb
+$(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$$(eval $$(call g_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(G_DIR)/$(1)/$(stage).odb))
 
 $(G_DIR)/$(1)/10_views.sha: $(G_DIR)/$(1)/$(FINAL_STAGE).odb FORCE
 	$$(call stamp,$$@,$(G_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) $(call g_cfg,$(1)) flow/$(1).cfg.tcl $(G_SRC)/constraints/$(1).sdc,$(1) g1000 10_views $(CORNERS) $$(PNR_SETTINGS))

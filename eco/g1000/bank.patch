@@ -40,12 +40,14 @@ diff -ruN a/rtl/isq_bank.sv b/rtl/isq_bank.sv
  
    // ENTRY WRITE
    logic [ENTRIES-1:0]         write_first;
-@@ -157,33 +160,41 @@
+@@ -157,37 +160,50 @@
    logic [5:0]                 second_shadow;
    logic [2*TAG_W-1:0]         second_source;
    logic [PAYLOAD_W-1:0]       second_payload;
 +  logic [2*ENTRIES-1:0]       first_entry_match;
 +  logic [2*ENTRIES-1:0]       second_entry_match;
++  logic                       first_broadcast;
++  logic                       second_broadcast;
  
    isq_bank_alloc #(
      .SNOOP_N   (SNOOP_N),
@@ -104,7 +106,14 @@ diff -ruN a/rtl/isq_bank.sv b/rtl/isq_bank.sv
    );
  
    assign entry_write = write_first | write_second;
-@@ -218,9 +229,8 @@
+ 
++  assign first_broadcast  = first_payload[SINGLE-2*TAG_W] & first_payload[DST_VLD-2*TAG_W];
++  assign second_broadcast = second_payload[SINGLE-2*TAG_W] & second_payload[DST_VLD-2*TAG_W];
++
+   // ENTRIES
+   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+     logic                 write_port;
+@@ -218,9 +234,8 @@
        .write_shadow  (write_shadow),
        .write_source  (write_source),
        .write_payload (write_payload),
@@ -116,7 +125,7 @@ diff -ruN a/rtl/isq_bank.sv b/rtl/isq_bank.sv
        .grant_valid   (grant_valid),
        .grant_tag     (grant_tag),
        .grant_late    (grant_late),
-@@ -240,11 +250,34 @@
+@@ -240,11 +255,36 @@
        .payload       (payload)
      );
  
@@ -143,6 +152,8 @@ diff -ruN a/rtl/isq_bank.sv b/rtl/isq_bank.sv
 +    .second_source      (second_source),
 +    .first_dest         (first_payload[TAG_W-1:0]),
 +    .second_dest        (second_payload[TAG_W-1:0]),
++    .first_broadcast    (first_broadcast),
++    .second_broadcast   (second_broadcast),
 +    .first_entry_match  (first_entry_match),
 +    .second_entry_match (second_entry_match),
 +    .valid              (entry_valid),
@@ -299,7 +310,7 @@ diff -ruN a/rtl/isq_bank_entry.sv b/rtl/isq_bank_entry.sv
 diff -ruN a/rtl/isq_bank_producer.sv b/rtl/isq_bank_producer.sv
 --- a/rtl/isq_bank_producer.sv
 +++ b/rtl/isq_bank_producer.sv
-@@ -0,0 +1,125 @@
+@@ -0,0 +1,127 @@
 +// Producer masks of a bank's sources and the own-bank wakeup that they select.
 +module isq_bank_producer
 +  import isq_pkg::*;
@@ -314,6 +325,8 @@ diff -ruN a/rtl/isq_bank_producer.sv b/rtl/isq_bank_producer.sv
 +  input  logic [2*TAG_W-1:0]           second_source,
 +  input  logic [TAG_W-1:0]             first_dest,
 +  input  logic [TAG_W-1:0]             second_dest,
++  input  logic                         first_broadcast,
++  input  logic                         second_broadcast,
 +  input  logic [2*ENTRIES-1:0]         first_entry_match,  // [s*ENTRIES+j] source s names entry j
 +  input  logic [2*ENTRIES-1:0]         second_entry_match,
 +
@@ -331,20 +344,22 @@ diff -ruN a/rtl/isq_bank_producer.sv b/rtl/isq_bank_producer.sv
 +  output logic [4*ENTRIES-1:0]         own_shadow      // [4i+2s+1:4i+2s] load cycles c-1, c-2
 +);
 +
-+  logic [ENTRIES-1:0] write;
-+  logic [ENTRIES-1:0] new_dest;
-+  logic [ENTRIES-1:0] shadow_near;
-+  logic [ENTRIES-1:0] shadow_far;
-+
-+  assign write = write_first | write_second;
-+
++  // COLUMN LOADS
 +  // Scan enable opens every payload clock gate, so each entry then takes the destination of
 +  // its write slot even without a write. Its column is loaded too, to keep the masks exact.
-+  assign new_dest = write | {ENTRIES{scan_en}};
++  logic [ENTRIES-1:0] column_first;
++  logic [ENTRIES-1:0] column_hold;
++  logic [ENTRIES-1:0] producer;
++  logic [ENTRIES-1:0] grant_near;
++  logic [ENTRIES-1:0] grant_far;
 +
-+  for (genvar j = 0; j < ENTRIES; j++) begin : g_shadow
-+    assign shadow_near[j] = shadow[2*j];
-+    assign shadow_far[j]  = shadow[2*j+1];
++  assign column_first = (write_first | {ENTRIES{scan_en}}) & ~write_second;
++  assign column_hold  = valid & ~{ENTRIES{scan_en}};
++  assign producer     = valid & broadcast;
++
++  for (genvar j = 0; j < ENTRIES; j++) begin : g_grant
++    assign grant_near[j] = grant[j] & shadow[2*j];
++    assign grant_far[j]  = grant[j] & shadow[2*j+1];
 +  end
 +
 +  // WRITTEN SLOTS AGAINST EACH OTHER
@@ -355,72 +370,70 @@ diff -ruN a/rtl/isq_bank_producer.sv b/rtl/isq_bank_producer.sv
 +  logic [1:0] second_on_second;
 +
 +  for (genvar s = 0; s < 2; s++) begin : g_cross
-+    assign first_on_first[s]   = first_source[s*TAG_W +: TAG_W] == first_dest;
-+    assign first_on_second[s]  = first_source[s*TAG_W +: TAG_W] == second_dest;
-+    assign second_on_first[s]  = second_source[s*TAG_W +: TAG_W] == first_dest;
-+    assign second_on_second[s] = second_source[s*TAG_W +: TAG_W] == second_dest;
++    assign first_on_first[s]   = first_broadcast & (first_source[s*TAG_W +: TAG_W] == first_dest);
++    assign first_on_second[s]  = second_broadcast & (first_source[s*TAG_W +: TAG_W] == second_dest);
++    assign second_on_first[s]  = first_broadcast & (second_source[s*TAG_W +: TAG_W] == first_dest);
++    assign second_on_second[s] = second_broadcast & (second_source[s*TAG_W +: TAG_W] == second_dest);
++  end
++
++  // ROWS OF THE WRITTEN ENTRIES
++  // Shared by every entry that a slot may write. A column loaded in the same cycle takes the
++  // other written micro-op, or the slot's own destination.
++  logic [1:0][ENTRIES-1:0] first_row;
++  logic [1:0][ENTRIES-1:0] second_row;
++
++  for (genvar s = 0; s < 2; s++) begin : g_row
++    for (genvar j = 0; j < ENTRIES; j++) begin : g_column
++      always_comb begin
++        if (write_second[j]) begin
++          first_row[s][j]  = first_on_second[s];
++          second_row[s][j] = second_on_second[s];
++        end else if (column_first[j]) begin
++          first_row[s][j]  = first_on_first[s];
++          second_row[s][j] = second_on_first[s];
++        end else begin
++          first_row[s][j]  = producer[j] & first_entry_match[s*ENTRIES+j];
++          second_row[s][j] = producer[j] & second_entry_match[s*ENTRIES+j];
++        end
++      end
++    end
 +  end
 +
 +  // PRODUCER MASKS
 +  // For every pair of allocated entries i and j, bit j of source s of entry i is set exactly
-+  // when the destination of j equals that source, whatever the valid bits of the tags. A write
-+  // of i loads its row, a new destination of j loads column j of every row, and column j is
-+  // cleared while j is free, so no bit names a later occupant. The flops have no reset because
-+  // a bit is only read behind the grant of its entry, and a granted entry is allocated.
++  // when entry j broadcasts and its destination equals that source, whatever the valid bits
++  // of the tags. A write of i loads its row, a new destination of j loads column j of every
++  // row, and column j is cleared while j is free, so no bit names a later occupant. Broadcast
++  // is fixed while j is allocated, so it is taken in at the load. The row of a free entry is
++  // cleared too, because its wakeup reaches only state that the entry's write loads again, and
++  // a written entry, which is free, then takes its row load alone. The flops have no reset
++  // because a bit is only read behind the grant of its entry, and a granted entry is allocated.
 +  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-+    logic [1:0]                names_first;    // source s will name the first slot's destination
-+    logic [1:0]                names_second;
-+    logic [1:0][ENTRIES-1:0]   written_match;
-+    logic [1:0][ENTRIES-1:0]   row;
-+    logic [1:0][ENTRIES-1:0]   mask;
-+    logic [1:0][ENTRIES-1:0]   candidate;
-+
 +    for (genvar s = 0; s < 2; s++) begin : g_source
-+      logic stored_first;
-+      logic stored_second;
++      logic               names_first;    // source names the first slot's destination
++      logic               names_second;
++      logic [ENTRIES-1:0] mask;
 +
-+      assign stored_first  = source[i*2*TAG_W+s*TAG_W +: TAG_W] == first_dest;
-+      assign stored_second = source[i*2*TAG_W+s*TAG_W +: TAG_W] == second_dest;
++      assign names_first  = valid[i] & first_broadcast & (source[i*2*TAG_W+s*TAG_W +: TAG_W] == first_dest);
++      assign names_second = valid[i] & second_broadcast & (source[i*2*TAG_W+s*TAG_W +: TAG_W] == second_dest);
 +
-+      always_comb begin
-+        if (write_first[i]) begin
-+          names_first[s]  = first_on_first[s];
-+          names_second[s] = first_on_second[s];
-+        end else if (write_second[i]) begin
-+          names_first[s]  = second_on_first[s];
-+          names_second[s] = second_on_second[s];
-+        end else begin
-+          names_first[s]  = stored_first;
-+          names_second[s] = stored_second;
-+        end
-+      end
-+
-+      assign written_match[s] = write_second[i] ? second_entry_match[s*ENTRIES +: ENTRIES] : first_entry_match[s*ENTRIES +: ENTRIES];
-+      assign row[s]           = valid & written_match[s];
-+    end
-+
-+    for (genvar j = 0; j < ENTRIES; j++) begin : g_bit
++      // Row load, column load and hold are exclusive, so each bit's next state is one AND-OR.
 +      always_ff @(posedge clk) begin
-+        for (int s = 0; s < 2; s++) begin
-+          if (new_dest[j]) begin
-+            mask[s][j] <= write_second[j] ? names_second[s] : names_first[s];
-+          end else if (write[i]) begin
-+            mask[s][j] <= row[s][j];
-+          end else if (!valid[j]) begin
-+            mask[s][j] <= 1'b0;
-+          end
++        for (int j = 0; j < ENTRIES; j++) begin
++          mask[j] <= (write_first[i] & first_row[s][j])
++                   | (write_second[i] & second_row[s][j])
++                   | (write_second[j] & names_second)
++                   | (column_first[j] & names_first)
++                   | (valid[i] & column_hold[j] & mask[j]);
 +        end
 +      end
-+    end
 +
-+    // OWN-BANK WAKEUP
-+    // Only AND-OR gates follow the grant. The shadow passed on is the granted entry's stored
-+    // load masks, which the grant tag mux would also select.
-+    for (genvar s = 0; s < 2; s++) begin : g_wake
-+      assign candidate[s]          = mask[s] & broadcast;
-+      assign own_hit[2*i+s]        = |(candidate[s] & grant);
-+      assign own_shadow[4*i+2*s]   = |(candidate[s] & shadow_near & grant);
-+      assign own_shadow[4*i+2*s+1] = |(candidate[s] & shadow_far & grant);
++      // OWN-BANK WAKEUP
++      // Only AND-OR gates follow the grant. The shadow passed on is the granted entry's
++      // stored load masks, which the grant tag mux would also select.
++      assign own_hit[2*i+s]        = |(mask & grant);
++      assign own_shadow[4*i+2*s]   = |(mask & grant_near);
++      assign own_shadow[4*i+2*s+1] = |(mask & grant_far);
 +    end
 +  end
 +

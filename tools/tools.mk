@@ -38,6 +38,10 @@ synthesize = @echo synthesis of $(1); mkdir -p $(2)/synth && \
 # partitions they buffered about 6,900 wires into the channels after global route, and left
 # 4,651 gcell edges short of tracks. The setting is kept in each database.
 PNR_DESIGN_TCL := set_signoff_parts -noise_cures 0
+# The 1000 MHz grade buys speed with area: repair prices 1% of the period at 10% of area, where
+# the default 1.2% left the bank 66 ps short at placement with 43% of the core free, and goes on
+# closing the ends within reach when the worst cannot meet.
+G_PNR_DESIGN_TCL := $(PNR_DESIGN_TCL); set_opt_config -area_per_period 10 -close_reachable 1
 PNR_SETTINGS    = $(shell $(PNR) -version) $(PNR_DESIGN_TCL)
 
 # STAGE_ENV holds settings that a stage's target gives, such as another constraints file.

@@ -603,6 +603,7 @@ $(2)-$(1)-1000: $(G_DIR)/$(1)/$(2).odb
 endef
 
 define g_flow_rules
+$(G_DIR)/$(1)/%: private PNR_DESIGN_TCL = $(G_PNR_DESIGN_TCL)
 $(G_DIR)/$(1)/%: private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/$(1).sdc $(G_ENV_$(1)) $(if $(G_FLOORPLAN:900=),$(if $(call g_cfg,$(1)),GRADE_CFG=$(call g_cfg,$(1))))
 
 $(G_DIR)/$(1)/synth/inputs.sha: $(G_SRC)/applied FORCE

@@ -103,6 +103,7 @@ switch $design {
 }
 
 # WORST PATH OF EACH CLASS
+file delete $build_dir/paths_${stage}_detail.rpt
 set out [open $build_dir/paths_$stage.rpt w]
 puts $out [format "%-10s %-22s %9s %6s  %s" level class slack_ps cells "start -> end"]
 foreach {label arguments} $classes {

@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth place flow signoff signoff-base signoff-final own-checks vectors ci clean FORCE
+.PHONY: all synth place flow signoff signoff-base signoff-final signoff-900 signoff-1000 signoff-lanes own-checks vectors ci clean FORCE
 
 LEVELS     := isq_bank isq_steer isq_top
 PARTITIONS := isq_bank isq_steer
@@ -711,7 +711,7 @@ define g_signoff_rules
 .PHONY: signoff-$(1)-1000 bench-$(1)-1000 early-$(1)-1000
 signoff-$(1)-1000: flow-$(1)-1000 $(if $(filter isq_top,$(1)),flow-isq_top-final $(foreach level,$(PARTITIONS),signoff-$(level)-1000))
 	@mkdir -p $(SIGNOFF_OUT)
-	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1)_1000.toml --out $(SIGNOFF_OUT)/$(1)_1000 $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_OUT)/.lock-1000 signoff run signoff/$(1)_1000.toml --out $(SIGNOFF_OUT)/$(1)_1000 $(SIGNOFF_FLAGS)
 
 bench-$(1)-1000: g1000-src
 	signoff run signoff/$(1)_1000.toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-1000-bench
@@ -724,12 +724,15 @@ $(foreach level,$(LEVELS),$(eval $(call g_signoff_rules,$(level))))
 .NOTPARALLEL: signoff-1000
 signoff-1000: $(foreach level,$(LEVELS),signoff-$(level)-1000)
 
-# Both revisions, the base first, then the project's own checks of both. With -k a failing check
-# leaves the others to run.
-.NOTPARALLEL: signoff signoff-base own-checks
+# The 900 MHz levels, the base first, and the grade's levels in a lane of their own with a lock
+# of their own, so that make -j2 runs the two lanes side by side. The project's own checks
+# follow. With -k a failing check leaves the others to run.
+.NOTPARALLEL: signoff signoff-base signoff-900 own-checks
 signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
+signoff-900: signoff-base signoff-final
+signoff-lanes: signoff-900 signoff-1000
 own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS) $(G_OWN_CHECKS)
-signoff: signoff-base signoff-final signoff-1000 own-checks
+signoff: signoff-lanes own-checks
 
 # CI
 ci:

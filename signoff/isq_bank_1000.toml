@@ -34,34 +34,41 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # PORT BUDGETS
-# Derived in the partition's constraints, the input budgets from the routed top.
-# Each keeps its share of the 900 MHz block's period until flat timing of the grade sets them.
+# Derived in the partition's constraints from the grade's placed top and routed bank.
 [[timing.port]]
 name = "alloc_uop"
 modes = ["func"]
-input_ns = [0.0, 0.567]
+input_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = "alloc_*"
 modes = ["func"]
-input_ns = [0.0, 0.518]
+input_ns = [0.0, 0.407]
 
 [[timing.port]]
 name = "wake_*"
 modes = ["func"]
-input_ns = [0.0, 0.468]
+input_ns = [0.0, 0.418]
 
-# The load tags' budget is 30 ps shorter than the base's: flat timing of the routed base strip
-# gave them 111.8 ps to spare at the comparators.
 [[timing.port]]
-name = "ld_*"
+name = "ld_valid"
 modes = ["func"]
-input_ns = [0.0, 0.702]
+input_ns = [0.0, 0.609]
+
+[[timing.port]]
+name = "ld_tag"
+modes = ["func"]
+input_ns = [0.0, 0.609]
+
+[[timing.port]]
+name = "ld_cancel"
+modes = ["func"]
+input_ns = [0.0, 0.724]
 
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.644]
+input_ns = [0.0, 0.577]
 
 [[timing.port]]
 name = "rst_n"
@@ -71,7 +78,7 @@ input_ns = [0.0, 0.594]
 [[timing.port]]
 name = "gnt_*"
 modes = ["func"]
-output_ns = [0.0, 0.135]
+output_ns = [0.0, 0.115]
 
 [[timing.port]]
 name = "iss_*"
@@ -81,7 +88,7 @@ output_ns = [0.0, 0.180]
 [[timing.port]]
 name = "free_count"
 modes = ["func"]
-output_ns = [0.0, 0.793]
+output_ns = [0.0, 0.737]
 
 [[timing.port]]
 name = "scan_*"

@@ -1,14 +1,28 @@
 diff -ruN a/constraints/isq_bank.sdc b/constraints/isq_bank.sdc
 --- a/constraints/isq_bank.sdc
 +++ b/constraints/isq_bank.sdc
-@@ -1,4 +1,5 @@
+@@ -1,4 +1,19 @@
 -# Port budgets in ps from the mean clock arrival, period 1111, setup uncertainty 30.
-+# Port budgets in ps from the mean clock arrival, period 1000, setup uncertainty 30. Each keeps
-+# its share of the 1111 ps period of the 900 MHz block, whose derivation follows, rounded.
++# Port budgets in ps from the mean clock arrival, period 1000, setup uncertainty 30. The grade's
++# budgets follow its placed top against the routed bank's views. Each is the budget the bank was
++# laid out with, plus the bank's slack on the group, less the top's slack at the same pins, plus
++# 80 ps left to the top for its tree and routes, which took 40 ps of the 900 MHz final top's
++# slack. A group takes the figure of its member that leaves the top the most. The derivation of
++# the 900 MHz budgets follows.
++#
++#   group       bank slack   top slack   budget before   budget
++#   alloc_uop        -64.1       177.9             567      405
++#   alloc_*          +36.4       227.0             518      407   (alloc_shadow; valid needs 352)
++#   wake_*            +3.2       133.5             468      418   (wake_shadow; tag needs 410)
++#   ld_valid, ld_tag -65.0       108.0             702      609
++#   ld_cancel        +98.5       155.9             702      724
++#   cpl_*            -37.7       109.1             644      577
++#   gnt_*            +21.5       121.4             135      115
++#   free_count       -11.5       124.3             793      737
  # Wires across the top run at about 2 ps/um with repeaters. A crossing between two levels'
  # registers also carries the 100 ps of core-clock skew across the hierarchy.
  #
-@@ -26,7 +27,7 @@
+@@ -26,7 +41,7 @@
  source /opt/signoff/sdc.tcl
  
  # CLOCK
@@ -17,7 +31,7 @@ diff -ruN a/constraints/isq_bank.sdc b/constraints/isq_bank.sdc
  set_clock_uncertainty -setup 30 [get_clocks clk]
  set_clock_uncertainty -hold 10 [get_clocks clk]
  
-@@ -42,9 +43,9 @@
+@@ -42,9 +57,9 @@
      set_case_analysis 0 [get_ports scan_en]
  } else {
      # scan_en is static in functional mode and changes only between shift cycles, so its setup is
@@ -30,31 +44,32 @@ diff -ruN a/constraints/isq_bank.sdc b/constraints/isq_bank.sdc
  }
  
  # DRIVERS AND LOADS
-@@ -58,35 +59,35 @@
+@@ -58,35 +73,36 @@
  set outside [at_mean_arrival clk]
  
  # DISPATCH BUS
 -set_input_delay {*}$outside -max 575 [get_ports {alloc_valid* alloc_port* alloc_ready* alloc_shadow*}]
 -set_input_delay {*}$outside -max 630 [get_ports alloc_uop*]
-+set_input_delay {*}$outside -max 518 [get_ports {alloc_valid* alloc_port* alloc_ready* alloc_shadow*}]
-+set_input_delay {*}$outside -max 567 [get_ports alloc_uop*]
++set_input_delay {*}$outside -max 407 [get_ports {alloc_valid* alloc_port* alloc_ready* alloc_shadow*}]
++set_input_delay {*}$outside -max 405 [get_ports alloc_uop*]
  set_input_delay {*}$outside -min 0 [get_ports alloc_*]
  
  # WAKEUP
 -set_input_delay {*}$outside -max 520 [get_ports wake_*]
-+set_input_delay {*}$outside -max 468 [get_ports wake_*]
++set_input_delay {*}$outside -max 418 [get_ports wake_*]
  set_input_delay {*}$outside -min 0 [get_ports wake_*]
  # The final revision's entry write also takes a load shadow from the slot's load-tag match, which
  # then feeds every entry's ready and shadow flops. Flat timing of the routed base strip gave the
  # load tags 111.8 ps to spare at the banks' comparators at SS, so 30 ps of it move into the bank.
 -set_input_delay {*}$outside -max 780 [get_ports ld_*]
-+set_input_delay {*}$outside -max 702 [get_ports ld_*]
++set_input_delay {*}$outside -max 609 [get_ports {ld_valid* ld_tag*}]
++set_input_delay {*}$outside -max 724 [get_ports ld_cancel]
  set_input_delay {*}$outside -min 0 [get_ports ld_*]
 -set_input_delay {*}$outside -max 715 [get_ports cpl_*]
-+set_input_delay {*}$outside -max 644 [get_ports cpl_*]
++set_input_delay {*}$outside -max 577 [get_ports cpl_*]
  set_input_delay {*}$outside -min 0 [get_ports cpl_*]
 -set_output_delay {*}$outside -max 150 [get_ports gnt_*]
-+set_output_delay {*}$outside -max 135 [get_ports gnt_*]
++set_output_delay {*}$outside -max 115 [get_ports gnt_*]
  set_output_delay {*}$outside -min 0 [get_ports gnt_*]
  
  # ISSUE AND CREDITS
@@ -62,7 +77,7 @@ diff -ruN a/constraints/isq_bank.sdc b/constraints/isq_bank.sdc
 +set_output_delay {*}$outside -max 180 [get_ports iss_*]
  set_output_delay {*}$outside -min 0 [get_ports iss_*]
 -set_output_delay {*}$outside -max 881 [get_ports free_count*]
-+set_output_delay {*}$outside -max 793 [get_ports free_count*]
++set_output_delay {*}$outside -max 737 [get_ports free_count*]
  set_output_delay {*}$outside -min 0 [get_ports free_count*]
  
  # RESET

@@ -51,7 +51,7 @@ def main():
         ys = sorted(py + y for _, y in corners)
         centre = ((xs[0] + xs[1]) / 2 / units, (ys[0] + ys[1]) / 2 / units)
         size = ((xs[1] - xs[0]) / units, (ys[1] - ys[0]) / units)
-        lines.append(f"    {{{name}}} {layer} {{{centre[0]:g} {centre[1]:g}}} {{{size[0]:g} {size[1]:g}}}")
+        lines.append(f"    {{{{{name}}} {layer} {{{centre[0]:g} {centre[1]:g}}} {{{size[0]:g} {size[1]:g}}}}}")
         count += 1
     if count == 0:
         sys.exit(f"{args.def_file}: no signal pins")

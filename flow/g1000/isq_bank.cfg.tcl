@@ -5,3 +5,6 @@
 set die_width 83.808                ;# 1,512 sites of core, on the grid of sites and M4/M5 tracks
 set die_height 83.70                ;# 302 rows
 set utilization_target 0            ;# no target on the grade's outline
+
+# REPAIR
+set setup_margin 10                 ;# ps: the loop ended 12.6 ps short of the period with none

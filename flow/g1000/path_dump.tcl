@@ -59,9 +59,10 @@ proc partition_pins {pattern} {
 # label, then the arguments of find_timing_paths that select the class
 switch $design {
     isq_bank {
-        set entry_state [registers_named {^(g_entry\[\d+\]\.u_entry\.(ready|load_mask|issued|valid)|u_age|cancel_q)}]
+        set entry_state [registers_named {^(g_entry\[\d+\]\.u_entry\.(ready|load_mask|issued|valid)|u_age|u_producer)}]
         set classes [list \
             "loop" [list -from $entry_state -to $entry_state] \
+            "loop from the cancel" [list -from [registers_named {^cancel_q}] -to $entry_state] \
             "load-tag match" [list -from [get_ports {ld_* cpl_*}]] \
             "dispatch bus" [list -from [get_ports alloc_*]] \
             "cross-bank wakeup in" [list -from [get_ports wake_*]] \

@@ -159,11 +159,12 @@ check-flat: $(FLAT_SUMMARIES)
 # The views that chip integration takes for every level of both revisions: GDS, DEF, netlists,
 # parasitics and constraints by mode, and each level's abstract and timing views, the top's
 # included. The base revision's come from build/LEVEL, the final revision's from
-# build/final/LEVEL, and revision m1, whose partitions are the final ones, adds its top.
+# build/final/LEVEL, revision m1, whose partitions are the final ones, adds its top, and the
+# 1000 MHz grade's come from build/g1000/LEVEL.
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: flow flow-final final-src flow-isq_top-m1
+handoff: flow flow-final final-src flow-isq_top-m1 flow-1000 g1000-src
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for revision in base final; do \
 		root=build; [ $$revision = final ] && root=$(FINAL_DIR); \
@@ -191,6 +192,19 @@ handoff: flow flow-final final-src flow-isq_top-m1
 		cp $(M1_TOP)/10_views_$$corner.spef $$out/isq_top_$$corner.spef; \
 	done; \
 	cp $(M1_SRC)/constraints/isq_top.sdc $(M1_SRC)/constraints/isq_top_shift.sdc $$out/
+	@for level in $(LEVELS); do \
+		out=$(HANDOFF_DIR)/g1000/$$level; mkdir -p $$out; \
+		cp $(G_DIR)/$$level/$(FINAL_STAGE).gds $$out/$$level.gds; \
+		cp $(G_DIR)/$$level/$(FINAL_STAGE).def $$out/$$level.def; \
+		cp $(G_DIR)/$$level/$(FINAL_STAGE).v $$out/$$level.v; \
+		cp $(G_DIR)/$$level/$(FINAL_STAGE)_pg.v $$out/$${level}_pg.v; \
+		cp $(G_DIR)/$$level/10_views_$$level.lef $$out/$$level.lef; \
+		for corner in $(CORNERS); do \
+			cp $(G_DIR)/$$level/10_views_$$corner.lib $$out/$${level}_$$corner.lib; \
+			cp $(G_DIR)/$$level/10_views_$$corner.spef $$out/$${level}_$$corner.spef; \
+		done; \
+		cp $(G_SRC)/constraints/$$level.sdc $(G_SRC)/constraints/$${level}_shift.sdc $$out/; \
+	done
 	@ls -R $(HANDOFF_DIR)
 
 # OWN CHECKS

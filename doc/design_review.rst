@@ -455,3 +455,77 @@ needs.
        included.
      - the spare table of the runs record Metal-only change (farthest core point from a cluster,
        per level)
+
+Speed grade 1000 MHz (release 1.3)
+----------------------------------
+
+The plan's speed grade (Lunenburg-ISQ design plan, section Speed grade 1000 MHz) was reviewed
+after release 1.2 was signed off, with the interface specification and the final revision's run
+records. Its first form of the change was a producer pointer, one index per source. Rows G1 to G5
+come from that review, and the plan carries the fixes. The review also found these sound: producer
+and consumer written into one bank in one cycle; a producer granted in the consumer's write cycle
+or the cycle before; producers that do not broadcast; a consumer with both sources in one bank; a
+shadowed grant cancelled, re-armed and granted again; MODE set or cleared, core reset and scan
+shift; the port budgets' shares; skew against the 900 MHz pair figure; the reset minimum of 32
+cycles; static IR against the top's 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A consumer written before its producer is never woken. C (source 0x21) reaches bank 2 by a
+       stale producer-bank entry in cycle 3, and its producer P, released from the waiting buffer
+       by load 0x10, is written into bank 2 in cycle 13 and granted in 21. A pointer set only at
+       C's write never names P, and no other tag carries a single-cycle producer's tag.
+     - serious
+     - At every entry write the written destinations are also compared with the sources of the
+       allocated entries, whose masks gain the new entry's bit.
+     - ``check-bank-compare``, case ``g1_late_producer`` (the producer written later on lane 0
+       behind eight older entries, in the younger bus slot, and a three-link chain written in
+       reverse) and random traffic, which counts wakeups from producers written after their
+       consumer; ``check-bank-compare-naive`` fails on that case and every random seed; the
+       locked bench at the grade's levels
+   * - G2
+     - The pointer leaves the loop's worst paths in place: the entry write's snoop still runs
+       grant, tag mux, wire and comparator, and the final bank's worst loop path (registered
+       cancel, request, select, grant, grant shadow, own-grant shadow flop) has no comparator.
+     - serious
+     - The written slot's match vector ANDed with the grants replaces the snoop's compare, and the
+       shadow that an own grant passes on comes from the producer's stored load masks, selected
+       by the mask.
+     - placed and routed timing of the grade's bank by path class in the runs record Speed grade
+       1000 MHz (trial and after the change)
+   * - G3
+     - The top and the dispatch bus were judged on placed figures. The cross-bank wakeup path
+       signed off at +36.8 ps at 900 MHz (about -75 ps at 1.0 GHz) and the dispatch bus to bank 3
+       needs about 1,039 of 1,000 ps by estimate, and the frozen outline fixes both lengths.
+     - serious
+     - Judged on routed and flat figures, with a closure step for both buses and decoded
+       registered tags as a reviewed option.
+     - flat timing of the 1000 MHz strip (``check-flat-1000``), the sign-off of ``isq_top_1000``
+       and the worst path by class in the runs record Speed grade 1000 MHz
+   * - G4
+     - A pointer outlives its producer: P in entry 5 is granted unshadowed and freed, a load
+       under a shadow wakes C, C is granted and held, and in the cancel's cycle Q is written
+       into entry 5. Q's grant then wakes C through the stale pointer, and C issues in 16 where
+       the comparison issues it in 18.
+     - moderate
+     - Bit j of every mask is cleared while entry j is free and loaded again at j's write.
+     - ``check-bank-compare``, case ``g4_slot_reused`` (the review's case and a multi-cycle
+       producer freed when its shadow closes), and random traffic, which counts grants of a
+       former producer's entry while its consumer waits
+   * - G5
+     - Two producers of one tag in one bank: one index names only one of them, so C waits for
+       the later producer, and an OR encoder names an unrelated entry.
+     - moderate
+     - One mask bit per entry, so either producer wakes the source.
+     - ``check-bank-compare``, case ``g5_two_producers`` (either producer granted first, both
+       together, one written before and one after the consumer, an unrelated producer in the
+       entry an OR of the indices would name), and random traffic, which counts two-producer
+       wakeups

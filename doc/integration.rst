@@ -227,3 +227,28 @@ returns to its reset value as in the final revision. A register-port reset alone
 block reads ``ld_cancel`` again a few ``clk`` cycles later. With the unit in replay mode, hold
 ``rst_n`` low across a register-port reset and repeat steps 3 to 5. The mode is changed the same
 way, with the core in reset.
+
+Speed grade 1000 MHz
+--------------------
+
+The 1000 MHz grade is revision ``m1`` at 1.0 GHz for the same slot: its outline, pins and pin order
+are the 900 MHz block's, and its ports behave as those of revision ``m1``, cycle for cycle, with
+the register MODE and the reset sequence above. Only the functional port budgets change, each
+keeping its share of the period.
+
+==================================  =========  ========  ========
+port                                direction  900 MHz   1000 MHz
+==================================  =========  ========  ========
+``disp_valid``, ``disp_uop``        in         500 ps    450 ps
+``disp_ready``                      out        500 ps    450 ps
+``ld_valid``, ``ld_tag``,           in         555 ps    500 ps
+``ld_cancel``
+``cpl_valid``, ``cpl_tag``          in         445 ps    400 ps
+``iss_valid``, ``iss_uop``,         out        445 ps    400 ps
+``iss_shadow``
+``reg_*``, scan in ``shift``        in, out    4,000 ps  4,000 ps
+==================================  =========  ========  ========
+
+The grade's partitions have new outlines and budgets of their own inside the top, so their views
+serve the grade's top alone. ``make handoff`` writes the grade's views into ``g1000/isq_bank``,
+``g1000/isq_steer`` and ``g1000/isq_top``, in the same form as the other revisions'.

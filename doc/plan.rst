@@ -701,6 +701,107 @@ swapped, the fill stays, and the partitions are the final revision's. The synchr
 stage is never the flop that ends a chain. The m1 top is signed off against the resynthesized m1
 RTL, with its own limits whose ``[frozen]`` table keeps base layers, pins, pin order and outline.
 
+Speed grade 1000 MHz
+--------------------
+
+From release 1.3 the block also comes in a faster grade, with the function of revision ``m1`` at
+1.0 GHz at SS, 0.63 V, 100 C, for the 900 MHz block's slot in the core. The grade has new base
+layers and three levels of its own, ``isq_bank_1000``, ``isq_steer_1000`` and ``isq_top_1000``.
+Its sources are the ``m1`` sources with the grade's patches in ``eco/g1000``: the producer mask
+in the bank (``bank.patch``) and the grade's constraints (``constraints.patch``). Every port
+behaves as in ``m1``, cycle for cycle, so the interface specification holds unchanged.
+
+Targets
+~~~~~~~
+
+The grade keeps the 900 MHz block's targets except the period and the top's functional port
+budgets, which keep their share of the period, since the neighbours run at the grade's clock too.
+
+=======================================  ===========  ===========
+target                                   900 MHz      1000 MHz
+=======================================  ===========  ===========
+``clk`` in ``func``                      1.111 ns     1.000 ns
+``clk`` in ``shift``, ``cfg_clk``        10 ns        10 ns
+dispatch in, ``disp_ready`` out (45%)    500 ps       450 ps
+load tags and cancel (50%)               555 ps       500 ps
+completion tags and issue ports (40%)    445 ps       400 ps
+register port, shift (40%)               4,000 ps     4,000 ps
+=======================================  ===========  ===========
+
+Uncertainty, OCV, the 100 ps core-clock skew, the SLVT cap of 25%, static IR, channels of at most
+12 um, routing layers, throughput, latencies, scan, clock gating and spare clusters are those of
+release 1.2. The top keeps the 900 MHz top's outline, pins and pin order. The top's floorplan
+stage takes them from the 900 MHz top's floorplan (``frozen_def``), and the partitions are
+stacked anew inside that outline.
+
+Producer mask
+~~~~~~~~~~~~~
+
+In ``m1`` a grant selects its entry's destination tag through a 24:1 mux and every source compares
+that tag in the same cycle. In the grade each source of an entry holds a producer mask of 24 bits,
+one for each entry of its bank. Bit j is set while entry j holds a micro-op that broadcasts and
+whose destination the source names, exactly as the comparison would find it:
+
+* At an entry write the written sources are compared with the destinations of the allocated
+  entries and of the micro-op written beside it (the row of the written entry), and each written
+  destination is compared with the sources of the allocated entries (its column in every row).
+  The written micro-op's broadcast bit is taken in at the load, since it is fixed while the entry
+  is allocated. These compares start from flops and the dispatch bus.
+* Column j is cleared while entry j is free and loaded again when j is written, so no bit names a
+  later occupant.
+* A source's own-bank wakeup is the OR over j of mask bit j and grant j, so either of two
+  producers of one tag wakes it. The shadow that an own grant passes on is the OR over j of mask
+  bit j, grant j and entry j's stored load masks, which the grant already holds under the
+  registered cancel.
+* The entry write snoops its cycle's grants by the written slot's match vector against the
+  entries, ANDed with the grants, in place of a compare with the muxed grant tag.
+* ``scan_en`` opens every payload clock gate, so it loads every column too.
+
+The grant-to-tag mux stays for ``gnt_tag`` and the issue staging, and the comparators stay for the
+other banks' registered grants, the previous cycle's tags and the load and completion tags. The
+mask flops have no reset, because a bit is read only behind the grant of its entry and a granted
+entry is allocated. The design review's rows G1 to G5 and the cases it found sound are covered
+by a comparison bench of the grade's bank against the ``m1`` bank, cycle by cycle at its ports
+(``check-bank-compare``), which a bank whose bits are set only at the consumer's write fails
+(``check-bank-compare-naive``).
+
+The plan estimated the mask at about 500 um2 per bank. In synthesis it costs 1,152 flops and
+1,234 um2 (2,754 um2 for the ``m1`` bank, 3,989 um2 for the grade's), because each bit also needs
+its load and hold logic and its share of the wakeup's AND-OR trees. A first form, with the
+broadcast and valid terms taken per bit, cost 1,457 um2.
+
+Floorplan
+~~~~~~~~~
+
+On the 900 MHz outline the grade's bank stood at 87.7% after placement. The 900 MHz top filled its
+channels between the partitions to 8% and its east channel to 10% (cell area over channel area),
+so the partitions grow into them. The steer keeps its core area at the new width.
+
+=====================  ==================  ==================
+item                   900 MHz             1000 MHz
+=====================  ==================  ==================
+bank outline           77.76 x 75.06 um    83.808 x 83.70 um
+steer outline          77.76 x 123.93 um   83.808 x 115.02 um
+west, east channels    6.0, 12.0 um        6.0, 5.952 um
+north, south channels  5.046, 11.76 um     5.028, 6.288 um
+between partitions     10.044 um           5.004 um
+=====================  ==================  ==================
+
+Budgets and repair
+~~~~~~~~~~~~~~~~~~
+
+The partitions' port budgets first kept their 900 MHz share of the period. Laid out to them, the
+bank missed by 65 to 69 ps on its load-tag and dispatch inputs, while the placed top had 108 to
+178 ps to spare at the same pins against the routed bank's views. Each bank budget now gives the
+top what it delivered at placement plus 80 ps for its tree and routes (the 900 MHz final top lost
+40 ps between placement and detailed route), and the rest to the bank. The table is in the bank's
+constraints and its sign-off configuration, and flat timing of the strip checks the split. The
+steer keeps its shares.
+
+Repair prices 1% of the period at 10% of area in the grade (the default 1.2% left the bank 66 ps
+short at placement with 43% of its core free) and goes on closing the ends within reach. The bank
+aims 10 ps above the period.
+
 Measured
 --------
 

@@ -40,8 +40,14 @@ set core_uy [expr {double([$core yMax]) / $dbu}]
 
 # PARTITIONS
 # Partitions are stacked from the north in the order of the list, each on the grid of the
-# M4 and M5 tracks, so that their pins meet the top's tracks.
-if {[llength $partition_stack]} {
+# M4 and M5 tracks, so that their pins meet the top's tracks, unless their places are given.
+if {[llength $partition_places]} {
+    foreach inst $partitions {
+        lassign [dict get $partition_places [$inst getName]] x y
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+        $inst setPlacementStatus FIRM
+    }
+} elseif {[llength $partition_stack]} {
     set y [expr {$die_height - $channel_north}]
     foreach inst $partitions {
         set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]

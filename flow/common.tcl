@@ -36,6 +36,7 @@ set strap_spacing {}
 set signal_wire_layers {}
 set spare_balanced {}
 set frozen_def ""
+set partition_places {}
 source flow/$design.cfg.tcl
 
 # A speed grade's own settings follow the level's.

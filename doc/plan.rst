@@ -775,16 +775,20 @@ Floorplan
 
 On the 900 MHz outline the grade's bank stood at 87.7% after placement. The 900 MHz top filled its
 channels between the partitions to 8% and its east channel to 10% (cell area over channel area),
-so the partitions grow into them. The steer keeps its core area at the new width.
+so the partitions grow into them. The top's issue pins are frozen at the 900 MHz banks' heights
+and the bank's issue pins sit at fixed places about its middle, so each bank is centred where
+its 900 MHz bank was and the bank pitch stays 85.104 um. Stacked 5 um apart instead, the banks'
+issue pins stood 1 to 10 um from the top's, and the jogs overflowed 2,111 gcell edges in the east
+channel and between the banks at global route. The steer takes the height that is left.
 
 =====================  ==================  ==================
 item                   900 MHz             1000 MHz
 =====================  ==================  ==================
-bank outline           77.76 x 75.06 um    83.808 x 83.70 um
-steer outline          77.76 x 123.93 um   83.808 x 115.02 um
+bank outline           77.76 x 75.06 um    83.808 x 79.92 um
+steer outline          77.76 x 123.93 um   83.808 x 126.36 um
 west, east channels    6.0, 12.0 um        6.0, 5.952 um
-north, south channels  5.046, 11.76 um     5.028, 6.288 um
-between partitions     10.044 um           5.004 um
+north, south channels  5.046, 11.76 um     5.064, 9.312 um
+between partitions     10.044 um           5.184 um
 =====================  ==================  ==================
 
 Budgets and repair

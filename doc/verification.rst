@@ -385,6 +385,62 @@ Known weaknesses: the cfg reset sweep in ``mode`` takes MODE to clear at the sec
 outcome between those edges. The simulator exits 0 on a failing bench, so a run's outcome is read
 from its ``BENCH PASS`` or ``BENCH FAIL`` line.
 
+Speed grade 1000 MHz
+--------------------
+
+The grade's levels run the locked testbench, vectors and model of revision ``m1`` unchanged, at
+the grade's period of 1.0 ns, which the bench takes from each level's design file. The grade
+changes only the bank's own wakeup, so its bank is also compared with the ``m1`` bank, cycle by
+cycle at all of its outputs (``tests/g1000/bank_compare_tb.sv``, run by ``make
+check-bank-compare``). The reference is the ``m1`` bank with its modules renamed at run time.
+Both banks take the same inputs, and the first difference, or an unknown value on a reference
+output, fails the run with its seed, cycle and signal.
+
+================================  ===================================================================
+case                              what it drives
+================================  ===================================================================
+``random``, six seeds of          traffic from tag pools of 16 to 32, so one tag has several micro-ops
+100,000 cycles                    in flight, two producers of one tag are common, and a source may
+                                  name its own destination; writes within the credits, the bank's own
+                                  registered grants echoed on wake slots 0 and 1 as the top's wakeup
+                                  register returns them, other banks' grants, load tags with shadows
+                                  and cancels, completion tags and resets
+``g1_late_producer``              a consumer written before its producer, which arrives later on lane 0
+                                  behind eight older entries, in the younger bus slot, and a chain of
+                                  three written in reverse
+``g4_slot_reused``                the review's case (producer freed by its grant, a load under a
+                                  shadow, cancel while another micro-op takes the slot, resend), and a
+                                  multi-cycle producer freed when its shadow closes
+``g5_two_producers``              the older or the younger producer granted first, both on the two
+                                  ports together, one written before and one after the consumer, and an
+                                  unrelated producer in the entry that an OR of the indices would name
+``same_cycle``                    producer and consumer in one write, in both slot orders
+``grant_at_write``                producer granted 0 to 3 cycles before the consumer's write
+``no_broadcast``                  a multi-cycle producer and one without a valid destination
+``both_sources``                  two producers and one tag used by both sources
+``rearm``                         a shadowed grant cancelled, re-armed and granted again
+``reset_first``                   a reset in traffic and a write pair in the first cycle after it
+================================  ===================================================================
+
+A random run passes only if 19 event counts reach minimums that scale with its length (grants,
+own-grant wakeups, wakeups from producers written after their consumer, two-producer wakeups,
+write-cycle snoops, cancels, re-arms, grants of a former producer's entry while its consumer
+waits, resets), so thin traffic cannot pass. Each directed case also checks the cycles in which
+the reference issues every micro-op. In 40 seeds of 100,000 cycles the grade's bank matched the
+``m1`` bank with 946,061 own-grant wakeups, 294,721 of them from producers written after their
+consumer and 357,341 with two producers of one tag, and 548,909 cancels. The naive form, whose
+producer bits are set only at the consumer's write (``tests/g1000/naive.patch``), fails every
+random seed and the cases ``g1_late_producer``, ``g5_two_producers`` and ``both_sources``
+(``make check-bank-compare-naive``, which passes only on a reported mismatch).
+
+The stimulus keeps to what the top and the steer can send: at most two bus slots a cycle, writes
+within the credits, no write while the bank's registered reset is low, a shadow only on a ready
+source and only after a load tag two or three cycles before, ``ld_cancel`` only two cycles after a
+load tag, and the load tags of a cancelled cycle sent again. ``scan_en`` stays 0, so the grade's
+column load on ``scan_en`` is not compared here (a scratch run with ``scan_en`` pulsed matched on
+three seeds), and the bench compares ``gnt_tag`` also in cycles without a grant, where the
+specification leaves it open.
+
 Not run
 -------
 

@@ -774,22 +774,28 @@ Floorplan
 ~~~~~~~~~
 
 On the 900 MHz outline the grade's bank stood at 87.7% after placement. The 900 MHz top filled its
-channels between the partitions to 8% and its east channel to 10% (cell area over channel area),
-so the partitions grow into them. The top's issue pins are frozen at the 900 MHz banks' heights
-and the bank's issue pins sit at fixed places about its middle, so each bank is centred where
-its 900 MHz bank was and the bank pitch stays 85.104 um. Stacked 5 um apart instead, the banks'
-issue pins stood 1 to 10 um from the top's, and the jogs overflowed 2,111 gcell edges in the east
-channel and between the banks at global route. The steer takes the height that is left.
+west channel to 2%, its east channel to 10% and its channels between the partitions to 8% (cell
+area over channel area), so the partitions grow into them. The top's issue pins are frozen at the
+900 MHz banks' heights and the bank's issue pins sit at fixed places about its middle, so each
+bank is centred where its 900 MHz bank was and the bank pitch stays 85.104 um. Stacked 5 um apart
+instead, the banks' issue pins stood 1 to 10 um from the top's, and the jogs overflowed 610 gcell
+edges of the east channel at global route. With 5.184 um between the banks, the dispatch bus's
+repeaters in those channels overflowed 1,158 more, so the channels between the partitions are
+7.344 um. The steer takes the height that is left.
 
 =====================  ==================  ==================
 item                   900 MHz             1000 MHz
 =====================  ==================  ==================
-bank outline           77.76 x 75.06 um    83.808 x 79.92 um
-steer outline          77.76 x 123.93 um   83.808 x 126.36 um
-west, east channels    6.0, 12.0 um        6.0, 5.952 um
-north, south channels  5.046, 11.76 um     5.064, 9.312 um
-between partitions     10.044 um           5.184 um
+bank outline           77.76 x 75.06 um    85.536 x 77.76 um
+steer outline          77.76 x 123.93 um   85.536 x 125.28 um
+west, east channels    6.0, 12.0 um        4.272, 5.952 um
+north, south channels  5.046, 11.76 um     5.04, 10.416 um
+between partitions     10.044 um           7.344 um
 =====================  ==================  ==================
+
+Each bank sees the other banks' grants in other wakeup slots, so one wakeup net enters the four
+banks at other pins. The grade's bank orders its wakeup pins bit by bit across the eight slots,
+so that such a jog is at most seven pins long.
 
 Budgets and repair
 ~~~~~~~~~~~~~~~~~~

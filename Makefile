@@ -678,7 +678,7 @@ check-bank-compare-naive: g1000-src m1-src
 # Flat timing of the grade's strip.
 G_FLAT_DIR       := $(G_DIR)/flat
 G_FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(G_FLAT_DIR)/$(corner).txt)
-$(G_FLAT_SUMMARIES): private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/isq_top.sdc PARTITION_DIR=$(G_DIR)
+$(G_FLAT_SUMMARIES): private STAGE_ENV = SDC_FILE=$(G_SRC)/constraints/isq_top.sdc PARTITION_DIR=$(G_DIR) GRADE_CFG=flow/g1000/isq_top.cfg.tcl
 
 $(G_FLAT_SUMMARIES) &: $(foreach level,$(LEVELS),$(G_DIR)/$(level)/$(FINAL_STAGE).odb) \
 		$(foreach level,$(PARTITIONS),$(call g_view_files,$(level))) \
@@ -726,7 +726,7 @@ define g_signoff_rules
 .PHONY: signoff-$(1)-1000 bench-$(1)-1000 early-$(1)-1000
 signoff-$(1)-1000: flow-$(1)-1000 $(if $(filter isq_top,$(1)),flow-isq_top-final $(foreach level,$(PARTITIONS),signoff-$(level)-1000))
 	@mkdir -p $(SIGNOFF_OUT)
-	flock $(SIGNOFF_OUT)/.lock-1000 signoff run signoff/$(1)_1000.toml --out $(SIGNOFF_OUT)/$(1)_1000 $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1)_1000.toml --out $(SIGNOFF_OUT)/$(1)_1000 $(SIGNOFF_FLAGS)
 
 bench-$(1)-1000: g1000-src
 	signoff run signoff/$(1)_1000.toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-1000-bench
@@ -739,9 +739,10 @@ $(foreach level,$(LEVELS),$(eval $(call g_signoff_rules,$(level))))
 .NOTPARALLEL: signoff-1000
 signoff-1000: $(foreach level,$(LEVELS),signoff-$(level)-1000)
 
-# The 900 MHz levels, the base first, and the grade's levels in a lane of their own with a lock
-# of their own, so that make -j2 runs the two lanes side by side. The project's own checks
-# follow. With -k a failing check leaves the others to run.
+# The 900 MHz levels, the base first, and the grade's levels in a lane of their own, so that
+# under make -j2 one lane's layouts are built while the other's sign-off runs. The lock keeps to
+# one sign-off run at a time: the grade's bench builds took 19 and 23 GB side by side. The
+# project's own checks follow. With -k a failing check leaves the others to run.
 .NOTPARALLEL: signoff signoff-base signoff-900 own-checks
 signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
 signoff-900: signoff-base signoff-final

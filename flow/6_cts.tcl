@@ -305,6 +305,49 @@ dict for {name root} $sram_gates {
 global_connect
 detailed_placement
 
+# PARTITION CLOCKS
+# The tree takes the partitions' clock pins as sinks with their own insertion delay, but left
+# the grade's banks 45 ps apart at their registers, the one beside the clock port the earliest,
+# which broke the 100 ps register pair skew of the flat strip. Each bank of balanced_partitions
+# that is earlier than the latest by more than 5 ps gets clock buffers ahead of its pin, one at
+# a time. A buffer adds 10 to 30 ps there. Taking back a buffer that overshot, or leaving gaps
+# under 10 ps, gave detailed routes with 16 shorts at bank 2's wakeup pins.
+if {[llength $balanced_partitions]} {
+    set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_late_constraints
+    set latest 0.0
+    foreach name $balanced_partitions {
+        set latest [expr {max($latest, [get_property [get_pins $name/clk] arrival_max_rise])}]
+    }
+    foreach name $balanced_partitions {
+        set clock_pin [[$block findInst $name] findITerm clk]
+        set added 0
+        set short [expr {$latest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+        while {$short > 5.0 && $added < 8} {
+            set net [$clock_pin getNet]
+            set label [regsub -all {\W+} $name _]_$added
+            set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$label]
+            set balance_net [odb::dbNet_create $block clknet_balance_$label]
+            $balance_net setSigType CLOCK
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $balance_net
+            $clock_pin connect $balance_net
+            lassign [$clock_pin getAvgXY] - pin_x pin_y
+            $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+            $buffer setPlacementStatus PLACED
+            detailed_placement
+            estimate_parasitics -placement
+            set short [expr {$latest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+            incr added
+        }
+        puts [format "%s clock pin %.1f ps, the latest %.1f ps, after %d buffers" $name \
+            [get_property [get_pins $name/clk] arrival_max_rise] $latest $added]
+    }
+}
+
 # CONSTRAINTS
 # Port budgets follow the tree, so the constraints are read again with propagated clocks.
 estimate_parasitics -placement

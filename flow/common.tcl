@@ -37,6 +37,7 @@ set signal_wire_layers {}
 set spare_balanced {}
 set frozen_def ""
 set partition_places {}
+set balanced_partitions {}
 source flow/$design.cfg.tcl
 
 # A speed grade's own settings follow the level's.

@@ -16,3 +16,6 @@ set partition_places {
     u_bank2 {4.272 95.520}
     u_bank3 {4.272 10.416}
 }
+
+# CLOCK TREE
+set balanced_partitions {u_bank0 u_bank1 u_bank2 u_bank3}

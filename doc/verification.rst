@@ -426,9 +426,10 @@ A random run passes only if 19 event counts reach minimums that scale with its l
 own-grant wakeups, wakeups from producers written after their consumer, two-producer wakeups,
 write-cycle snoops, cancels, re-arms, grants of a former producer's entry while its consumer
 waits, resets), so thin traffic cannot pass. Each directed case also checks the cycles in which
-the reference issues every micro-op. In 40 seeds of 100,000 cycles the grade's bank matched the
-``m1`` bank with 946,061 own-grant wakeups, 294,721 of them from producers written after their
-consumer and 357,341 with two producers of one tag, and 548,909 cancels. The naive form, whose
+the reference issues every micro-op. In 40 seeds of 100,000 cycles (``tools/bank_compare.sh
+--seeds 40``) the grade's bank matched the ``m1`` bank with 946,061 own-grant wakeups, 294,721 of
+them from producers written after their consumer and 357,341 with two producers of one tag, and
+548,909 cancels. The naive form, whose
 producer bits are set only at the consumer's write (``tests/g1000/naive.patch``), fails every
 random seed and the cases ``g1_late_producer``, ``g5_two_producers`` and ``both_sources``
 (``make check-bank-compare-naive``, which passes only on a reported mismatch).

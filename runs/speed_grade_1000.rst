@@ -1,0 +1,190 @@
+Speed grade 1000 MHz (release 1.3)
+==================================
+
+Release 1.3 adds the 1000 MHz grade of the block, revision ``m1`` at 1.0 GHz at SS, in the 900 MHz
+block's slot. The plan is in the Lunenburg-ISQ design plan, section Speed grade 1000 MHz, and its
+review in rows G1 to G5 of the Lunenburg-ISQ design review. The grade's levels are
+``isq_bank_1000``, ``isq_steer_1000`` and ``isq_top_1000``.
+
+Path classes come from ``flow/g1000/path_dump.tcl``: the worst setup path at SS of each class,
+chosen by its start and end (the bank's loop runs between the entries' state, age and producer
+registers; the top's classes end or start at the partitions' pins). Placed figures have ideal
+clocks and placement wires; routed figures have propagated clocks and extracted wires.
+
+Trial
+-----
+
+The ``m1`` RTL unchanged, with only the grade's constraints (every port budget at its 900 MHz
+share of the period), synthesized and laid out at 1.0 ns on the 900 MHz floorplans, with scan
+flops, clock gates, OCV and uncertainty (``make G_FLOORPLAN=900
+G_PATCHES=eco/g1000/constraints.patch G_DIR=build/g1000_trial``, repair at its default price).
+The partitions ran to GDS, since the top is placed on their views, and the top to placement.
+
+=========  ==============  ======  ======  ==============  ======  ======
+level      synthesis       placed  placed  placed WNS ps   routed  routed
+           um2 (cells)     cells   util %  (SLVT %)        WNS ps  SLVT %
+=========  ==============  ======  ======  ==============  ======  ======
+isq_bank   2,754 (19,354)  22,447  58.6    -7.3 (23.2)     -20.4   24.9
+isq_steer  4,752 (32,838)  37,690  60.9    +34.0 (25.6)    +24.1   19.6
+isq_top    448 (3,224)     6,677   75.8    +84.6 (3.3)
+=========  ==============  ======  ======  ==============  ======  ======
+
+The trial's worst path of each class:
+
+=========  ======================  ==========  ==========  ======================================
+level      class                   placed ps   routed ps   routed worst path
+=========  ======================  ==========  ==========  ======================================
+isq_bank   loop                    +6.4        +14.2       registered cancel to an entry's
+                                                           own-grant shadow flop, 26 cells
+isq_bank   load-tag match          -7.3        -20.4       ``ld_tag`` to a ready flop, 10 cells
+isq_bank   dispatch bus            -5.2        -19.7       ``alloc_valid`` to a ready flop
+isq_bank   cross-bank wakeup in    -2.7        -8.0        ``wake_tag`` to a load-mask flop
+isq_bank   grant out               +53.8       +64.9       registered cancel to ``gnt_shadow``
+isq_bank   issue staging           +24.5       +2.0        ``free_count`` register to its port
+isq_steer  SRAM read, write        +131.1      +77.7       scoreboard tag to the SRAM's write
+                                                           enable (write); reads +605.6
+isq_steer  scoreboard              +54.6       +42.0       scoreboard to the waiting buffer's
+                                                           count
+isq_steer  dispatch bus out        +34.0       +24.1       ``alloc_uop`` register to its port
+isq_steer  load-tag match          +77.6       +34.5       ``ld_tag`` to the snoop register
+isq_steer  cross-bank wakeup in    +122.7      +45.9       ``wake_tag`` to the snoop register
+isq_steer  register port           +104.8      +33.2       ``cfg_bank_enable`` to its register
+isq_steer  steer pipeline          +51.1       +33.9       stage 2 sources to the port register
+isq_top    cross-bank wakeup       +151.5                  bank 3's wakeup register to bank 0's
+                                                           ``wake_tag``
+isq_top    dispatch bus            +164.2                  ``u_steer/alloc_valid`` to bank 3
+isq_top    dispatch in             +84.7                   ``disp_valid`` to the steer
+isq_top    issue staging           +190.6                  bank 2's ``iss_uop`` to its staging
+                                                           register
+isq_top    load-tag match          +125.1                  ``cpl_tag`` to bank 0
+isq_top    register port           +251.8                  ``cfg_clk`` address to the core's
+                                                           read data
+isq_top    credits                 +131.7                  bank 3's ``free_count`` to its credit
+                                                           counter
+=========  ======================  ==========  ==========  ======================================
+
+The loop of the ``m1`` bank came out better than the plan's estimate of -71 ps (+14.2 ps routed),
+while the bank's port paths missed by up to 20 ps on budgets that kept their 900 MHz share. The
+top's classes are placed figures against the trial partitions' views, so they hold the banks'
+own port paths, and had at least 85 ps to spare.
+
+Producer mask and the bank
+--------------------------
+
+The producer mask (``eco/g1000/bank.patch``) takes the grant-to-tag mux and the comparators off
+the own-bank wakeup. Its first form, with the broadcast and valid terms taken once for every bit,
+took the bank from 19,354 cells and 2,754 um2 to 30,928 cells and 4,211 um2 in synthesis, and
+placed on the 900 MHz bank's outline it filled 87.7% of the core and missed by 73.6 ps. Folding
+the broadcast into each bit at its load and sharing the row, column and grant terms brought it to
+27,867 cells and 3,989 um2 (synthesis slack estimate -1.7 ps against -237.5 ps), with the same
+function by the comparison bench and the locked bench. With the final budgets synthesis gives
+27,123 cells and 3,856 um2.
+
+Each step below is one run of the grade's bank to detailed route at SS.
+
+==  =====================================  =========  ===========  ===========  ======  ======
+#   change                                 outline    placed WNS   routed WNS   SLVT %  util %
+                                           um         ps           ps                   routed
+==  =====================================  =========  ===========  ===========  ======  ======
+1   mask, first form, 900 MHz outline      77.76      -73.6                             87.7
+                                           x 75.06                                      placed
+2   mask at less area                      83.808     -66.5        -67.7        23.9    75.3
+                                           x 83.70
+3   repair prices 1% of period at 10%      same       -38.5        -69.3        23.4    78.0
+    of area, closes ends within reach
+4   port budgets from the placed top,      same       +31.3        +15.4        23.9    74.2
+    repair aims 10 ps high
+5   banks on their 900 MHz centres         83.808     +34.1        +12.4        24.0    76.8
+                                           x 79.92
+6   wakeup pins bit by bit                 same       +33.2        +2.3         22.0    77.9
+7   7.344 um between the partitions,       85.536     +25.7        +9.3         23.8    78.6
+    repair aims 20 ps high                 x 77.76
+==  =====================================  =========  ===========  ===========  ======  ======
+
+Step 3's repair bought placement slack with SLVT (36.5% before the cap), which the cap then
+took back. Step 4 found the cause. The bank missed on its port paths (load tags -65.0 ps, dispatch
+bus -69.3 ps, wakeup -27.7 ps, completion -58.5 ps against budgets at their 900 MHz share),
+while the placed top had 108 to 178 ps to spare at the same pins against the routed bank's views.
+The budgets moved to what the top delivers plus 80 ps for its tree and routes (table in the bank's
+constraints), which left the loop itself (-12.6 ps, registered cancel -6.1 ps) as the bank's
+worst, and the 10 ps repair aim closed it. Steps 5 to 7 follow the top's floorplan below.
+
+The final bank's worst path of each class, placed (ideal clocks, step 7) and routed (extracted):
+
+=====================  =========  =========  ==================================================
+class                  placed ps  routed ps  routed worst path
+=====================  =========  =========  ==================================================
+loop                   +63.9      +22.2      an entry's ready to another entry's load mask,
+                                             20 cells
+loop from the cancel   +52.2      +36.3      registered cancel to a load mask, 21 cells
+load-tag match         +25.7      +17.3      ``ld_tag`` to a ready flop, 9 cells
+dispatch bus           +30.2      +9.3       ``alloc_valid`` to a load mask, 18 cells
+cross-bank wakeup in   +44.1      +17.0      ``wake_tag`` to a ready flop
+grant out              +61.2      +48.8      an entry's ready to ``gnt_shadow``
+issue staging          +55.7      +38.6      a load mask to the free count
+=====================  =========  =========  ==================================================
+
+Against the trial's ``m1`` bank (loop +14.2 ps routed on the smaller outline, load tags -20.4 ps
+on their 900 MHz share), the mask leaves the loop 22.2 ps of slack with a larger bank and its
+own-bank wakeup free of the tag compare.
+
+The grade's floorplan
+---------------------
+
+Each run below is the grade's top to global or detailed route on the partitions of the row
+before it.
+
+==  ==============================================  ==============  ===========  ==========
+#   floorplan                                       top WNS ps      overflow     flat SS
+==  ==============================================  ==============  ===========  ==========
+1   banks 83.808 x 83.70 um stacked 5 um apart,     -13.0 (global)  2,111
+    steer 115.02 um tall
+2   banks 83.808 x 79.92 um centred on their        -8.9 (global)   1,117
+    900 MHz places (pitch 85.104 um, 5.184 um
+    between)
+3   as 2, the bank's wakeup pins bit by bit         -22.2 (global)  1,158
+4   banks 85.536 x 77.76 um, 7.344 um between,      +15.7 (route)   0            +10.2
+    west channel 4.272 um
+5   as 4, banks' clock pins balanced                +17.3 (route)   0            +8.5
+==  ==============================================  ==============  ===========  ==========
+
+Run 1's congestion lay in the east channel (610 gcell edges, vertical) and the channels between
+the banks (1,100, horizontal). Its banks' issue pins stood 1 to 10 um from the top's frozen issue
+pins, which the 900 MHz banks' places set, and the worst overflow followed the offset bank by
+bank, so the banks went back to their 900 MHz centres. Run 2 cleared most of the east channel
+(121 left), while the channels between banks 0, 1 and 2 kept about 960. The nets there were
+first taken for the wakeup buses, which enter the four banks at other slots; ordering the wakeup
+pins bit by bit (run 3) left the count as it was, and the congestion map then named the dispatch
+bus and its repeaters (``alloc_uop``, ``load_slew``, ``rebuffer``) in those channels. Run 4 gave
+them 7.344 um, as the 900 MHz top had filled its 10 um channels to 8%, and took the banks' lost
+height from the west channel. The pin order of run 3 stayed, since it shortens the wakeup jogs.
+
+Flat timing of run 4 passed setup (+10.2 ps at SS) and hold (+30.1 ps at SS, +5.5 ps at FF), with
+a clock spread of 75.6 ps, but the register pair figure (latest late arrival less earliest early
+arrival) was 114.2 ps at SS against the 100 ps target. The top's tree had put the banks' clock
+pins 45 ps apart, the bank beside the clock port the earliest. Run 5 buffers each bank's clock
+pin that is more than 5 ps earlier than the latest: bank 0 took one buffer, bank 1 two and bank 2
+one, 10 to 30 ps each, which brought the pair figure to 110.8 ps and the spread to 64.9 ps. The
+steer's registers (235.7 ps earliest) against bank 2's latest (346.5 ps) now set it. Two other
+forms (a buffer taken back when it overshot, and no buffer for a gap under 10 ps) would have
+left about 95 ps by their placed arrivals, but both gave detailed routes with 16 shorts at
+bank 2's wakeup pins, which extraction stopped on.
+
+The top's worst path of each class in run 5, routed and extracted, against the partitions' views:
+
+======================  ========  ====================================================
+class                   slack ps  worst path
+======================  ========  ====================================================
+cross-bank wakeup       +50.7     bank 3's wakeup register to bank 0's ``wake_tag``
+dispatch bus            +50.3     ``u_steer/alloc_uop`` to bank 3
+dispatch in             +17.3     ``disp_valid`` to the steer
+load-tag match          +39.0     ``ld_tag`` to bank 3
+grant in                +55.9     bank 2's ``gnt_valid`` to its wakeup register
+issue staging           +155.5    bank 2's ``iss_uop`` to its staging register
+register port           +51.9     ``cfg_clk`` address to the core's read data
+credits                 +59.0     bank 2's ``free_count`` to its credit counter
+======================  ========  ====================================================
+
+The cross-bank wakeup and dispatch buses, which the review expected at about -75 and -39 ps,
+closed with 50 ps to spare on the top's own wire class and repeaters, so the decoded registered
+tags of the plan were not needed.

@@ -76,7 +76,28 @@ the cause and the fix.
 30                                    isq_top    sign-off        +35.6     0         +13.2
 30 release 1.2, m1                    m1 top     sign-off        +19.7     0         +13.2                Metal-only change
 31 release run of 0a29c3a             all seven  sign-off        as 30                                    Metal-only change
+32 grade trial, m1 RTL at 1.0 ns      isq_bank   detailed route  -20.4     -1,303.6                       Speed grade 1000 MHz
+32                                    isq_steer  detailed route  +24.1     0
+32                                    isq_top    placement       +84.6     0
+33 mask, 900 MHz bank outline         isq_bank   placement       -73.6                                    Speed grade 1000 MHz
+34 mask at less area, wider bank      isq_bank   detailed route  -67.7     -78,032   +10.5                Speed grade 1000 MHz
+35 repair at 10% area a 1% of period  isq_bank   detailed route  -69.3                +7.7                 Speed grade 1000 MHz
+36 bank budgets from the placed top   isq_bank   detailed route  +15.4     0         +13.1                Speed grade 1000 MHz
+36                                    isq_top    global route    -13.0                +15.8
+37 banks on their 900 MHz centres     isq_bank   detailed route  +12.4     0         +11.3                Speed grade 1000 MHz
+37                                    isq_top    global route    -8.9                 +15.5
+38 wakeup pins bit by bit             isq_bank   detailed route  +2.3      0         +7.9                 Speed grade 1000 MHz
+38                                    isq_top    global route    -22.2                +15.1
+39 7.344 um between the partitions    isq_bank   threshold       +9.3      0         +12.2                Speed grade 1000 MHz
+39                                    isq_steer  threshold       +10.1     0         +13.6
+39                                    isq_top    detailed route  +15.7     0         +15.2      0    0
+40 banks' clock pins balanced         isq_top    threshold       +17.3     0         +15.6      0    0    Speed grade 1000 MHz
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
+
+Rows 32 to 40 are release 1.3's grade levels (runs record Speed grade 1000 MHz), each to the stage
+named in the working build. Run 32 is the trial with the ``m1`` RTL on the 900 MHz floorplans.
+The tops of runs 36 to 38 stopped at global route with 2,111, 1,117 and 1,158 gcell edges short
+of tracks.
 
 Rows 19 to 30 are release 1.2's (runs record Metal-only change), where ``isq_top f`` is the final
 top and ``m1 top`` the top of revision m1. Runs 19 to 26 were judged at the stage named, or by

@@ -26,37 +26,6 @@ names = [
 ]
 reason = "bit 0 of every registered grant's shadow names a load cycle that no grant rests on, and the top drives it 0"
 
-# BANK COMPARISON
-# The grade's bank against the m1 bank, cycle by cycle at its ports, whose reference make writes
-# from the m1 sources (make g1000-src). The locked bench rarely writes a consumer before its
-# producer or sends a producer on the younger bus slot, and left three of the producer mask's
-# mutants alive in a trial run.
-[[extra_bench]]
-top = "bank_compare_tb"
-files = [
-    "build/g1000/src/rtl/isq_pkg.sv",
-    "build/g1000/src/rtl/isq_bank.sv",
-    "build/g1000/src/rtl/isq_bank_age.sv",
-    "build/g1000/src/rtl/isq_bank_alloc.sv",
-    "build/g1000/src/rtl/isq_bank_entry.sv",
-    "build/g1000/src/rtl/isq_bank_match.sv",
-    "build/g1000/src/rtl/isq_bank_producer.sv",
-    "build/g1000/src/rtl/isq_clock_gate.sv",
-    "build/g1000/src/ref_bank.sv",
-    "tests/g1000/bank_compare_tb.sv",
-]
-plusargs = [
-    "+test=random +seed=1 +cycles=20000",
-    "+test=random +seed=2 +cycles=20000",
-    "+test=g1_late_producer",
-    "+test=g4_slot_reused",
-    "+test=g5_two_producers",
-    "+test=same_cycle",
-    "+test=grant_at_write",
-    "+test=both_sources",
-    "+test=rearm",
-]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

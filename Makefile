@@ -583,7 +583,7 @@ g_cfg      = $(wildcard flow/g1000/$(1).cfg.tcl)
 g_design_files = $(subst build/g1000/,$(G_DIR)/,$(call design_files,$(1)_1000))
 
 $(G_SRC)/inputs.sha: $(M1_SRC)/applied FORCE
-	$(call stamp,$@,$(M1_SRC)/inputs.sha $(G_PATCHES) tests/g1000/make_reference.sh,grade sources)
+	$(call stamp,$@,$(M1_SRC)/inputs.sha $(G_PATCHES),grade sources)
 
 $(G_SRC)/applied: $(G_SRC)/inputs.sha
 	@echo grade sources from $(G_PATCHES)
@@ -592,7 +592,6 @@ $(G_SRC)/applied: $(G_SRC)/inputs.sha
 	@rm -rf $(G_SRC)/tests/cases
 	@for patch in $(G_PATCHES); do patch -s -p1 -d $(G_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(G_SRC) && python3 model/gen_vectors.py --out tests/cases > vectors.log
-	bash tests/g1000/make_reference.sh $(M1_SRC) $(G_SRC)/ref_bank.sv > $(G_SRC)/reference.log
 	@touch $@
 
 .PHONY: g1000-src

@@ -442,6 +442,18 @@ column load on ``scan_en`` is not compared here (a scratch run with ``scan_en`` 
 three seeds), and the bench compares ``gnt_tag`` also in cycles without a grant, where the
 specification leaves it open.
 
+The grade's levels draw their mutants from the grade's RTL, and at the bank's level the locked
+bench caught 25 of 30 in the record run of release 1.3 (run 41; two others proved equivalent),
+against the specification's 85%, as in a trial sign-off of the bank before. Three survivors are
+in the producer mask: bit 6 of entry 19's c-2 shadow term stuck at 0, and two column loads from
+the younger bus slot stuck at 0 (entry 9's source 0 and entry 5's source 1). The locked bench
+rarely writes a consumer before its producer, or a producer in the younger slot while such a
+consumer waits, and its tests and vectors are fixed. The other two are in an entry's reset (a
+source tag's reset value, and the reset of its port bit), as in the ``m1`` bank. The comparison bench
+drives these cases, but as an extra bench of the bank's sign-off its coverage and mutant builds
+took over 45 GB of the machine's 47: the kernel stopped one and the other was stopped by hand in
+the first record run. It is therefore no bench of the level, and the level's mutants stay open.
+
 Not run
 -------
 

@@ -92,10 +92,17 @@ the cause and the fix.
 39                                    isq_steer  threshold       +10.1     0         +13.6
 39                                    isq_top    detailed route  +15.7     0         +15.2      0    0
 40 banks' clock pins balanced         isq_top    threshold       +17.3     0         +15.6      0    0    Speed grade 1000 MHz
+41 release 1.3 record, grade          isq_bank   sign-off        +10.9     0         +10.8                Speed grade 1000 MHz
+41                                    isq_steer  sign-off        +17.4     0         +13.2
+41                                    isq_top    sign-off        +15.9     0         +14.7
+41 release 1.3 record, 900 MHz        all seven  sign-off        as 30                                    Speed grade 1000 MHz
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
-Rows 32 to 40 are release 1.3's grade levels (runs record Speed grade 1000 MHz), each to the stage
-named in the working build. Run 32 is the trial with the ``m1`` RTL on the 900 MHz floorplans.
+Rows 32 to 41 are release 1.3's (runs record Speed grade 1000 MHz), runs 32 to 40 the grade's
+levels to the stage named in the working build, and run 41 the record run of release 1.3. Its
+build is that of a first record run of ``1412887``, which rebuilt every level from synthesis and
+was stopped in the grade bank's sign-off; ``21950d8`` changed no input of a layout, so the layouts
+stood. Run 32 is the trial with the ``m1`` RTL on the 900 MHz floorplans.
 The tops of runs 36 to 38 stopped at global route with 2,111, 1,117 and 1,158 gcell edges short
 of tracks.
 

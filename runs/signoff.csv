@@ -12,6 +12,19 @@ isq_bank,setup_slack_ns,0.013834
 isq_bank,synth_cells,17607
 isq_bank,timed_endpoints,10272
 isq_bank,wire_length_um,183525
+isq_bank_1000,bench_uops_per_cycle,4
+isq_bank_1000,cell_area_um2,4923.77
+isq_bank_1000,core_area_um2,6303.23
+isq_bank_1000,die_area_um2,6651.28
+isq_bank_1000,excepted_endpoints,0
+isq_bank_1000,exceptions,2
+isq_bank_1000,hold_slack_ns,0.010798
+isq_bank_1000,period_ns,1
+isq_bank_1000,power_mw,11.2855
+isq_bank_1000,setup_slack_ns,0.010935
+isq_bank_1000,synth_cells,27123
+isq_bank_1000,timed_endpoints,15622
+isq_bank_1000,wire_length_um,293779
 isq_bank_final,bench_uops_per_cycle,4
 isq_bank_final,cell_area_um2,3230.68
 isq_bank_final,core_area_um2,5511.24
@@ -38,6 +51,19 @@ isq_steer,setup_slack_ns,0.02713
 isq_steer,synth_cells,30723
 isq_steer,timed_endpoints,14826
 isq_steer,wire_length_um,342263
+isq_steer_1000,bench_uops_per_cycle,4
+isq_steer_1000,cell_area_um2,5050.89
+isq_steer_1000,core_area_um2,10265.3
+isq_steer_1000,die_area_um2,10716
+isq_steer_1000,excepted_endpoints,0
+isq_steer_1000,exceptions,2
+isq_steer_1000,hold_slack_ns,0.013162
+isq_steer_1000,period_ns,1
+isq_steer_1000,power_mw,29.6998
+isq_steer_1000,setup_slack_ns,0.017408
+isq_steer_1000,synth_cells,32830
+isq_steer_1000,timed_endpoints,15318
+isq_steer_1000,wire_length_um,371039
 isq_steer_final,bench_uops_per_cycle,4
 isq_steer_final,cell_area_um2,4847.5
 isq_steer_final,core_area_um2,9205.81
@@ -65,6 +91,20 @@ isq_top,setup_slack_ns,0.036799
 isq_top,synth_cells,3210
 isq_top,timed_endpoints,11190
 isq_top,wire_length_um,282881
+isq_top_1000,bench_uops_per_cycle,4
+isq_top_1000,cell_area_um2,918.336
+isq_top_1000,core_area_um2,44823.9
+isq_top_1000,die_area_um2,46075.1
+isq_top_1000,excepted_endpoints,300
+isq_top_1000,exceptions,14
+isq_top_1000,hold_slack_ns,0.014663
+isq_top_1000,max_delays_ns,1
+isq_top_1000,period_ns,1
+isq_top_1000,power_mw,81.2879
+isq_top_1000,setup_slack_ns,0.015935
+isq_top_1000,synth_cells,3219
+isq_top_1000,timed_endpoints,11484
+isq_top_1000,wire_length_um,268345
 isq_top_final,bench_uops_per_cycle,4
 isq_top_final,cell_area_um2,932.785
 isq_top_final,core_area_um2,44823.9

@@ -188,3 +188,54 @@ credits                 +59.0     bank 2's ``free_count`` to its credit counter
 The cross-bank wakeup and dispatch buses, which the review expected at about -75 and -39 ps,
 closed with 50 ps to spare on the top's own wire class and repeaters, so the decoded registered
 tags of the plan were not needed.
+
+Sign-off
+--------
+
+The grade was signed off in the record run of release 1.3 (run 41): ``make -k -j2 signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of ``21950d8``, build ``build/signoff-runs``, with
+the ten levels judged one at a time, in the build of a first record run that had rebuilt every
+level from synthesis and was stopped in the grade bank's sign-off (121 minutes). ``isq_steer_1000`` is at SIGNOFF PASS. ``isq_bank_1000`` is
+OPEN on its mutants alone (25 of 30 caught, the bar is 85%; verification plan, section Speed grade
+1000 MHz), and ``isq_top_1000`` is OPEN on its levels check alone, which reads the bank's verdict.
+Both rows are in ``signoff/pending``. Every other check of the three levels passed, the top's
+frozen check found 0 changes of pins, pin order and outline against the 900 MHz final top, and
+the top's mutants were 29 of 30 and 20 of 20.
+
+The grade beside the 900 MHz final revision of release 1.2 (run 30; run 41 gave the same figures
+for the 900 MHz levels). Power is in the workload at TT and holds the 12 mW that the steer's
+limits add to its SRAMs; the top's power is the block's.
+
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+figure                          bank 900        bank 1000       steer 900       steer 1000      top 900         top 1000
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+period                          1.111 ns        1.000 ns        1.111 ns        1.000 ns        1.111 ns        1.000 ns
+setup at SS                     +7.3 ps         +10.9 ps        +27.1 ps        +17.4 ps        +35.6 ps        +15.9 ps
+setup at FF                     +120.2 ps       +155.4 ps       +122.5 ps       +94.5 ps        +239.4 ps       +187.0 ps
+hold at SS                      +32.6 ps        +37.1 ps        +33.7 ps        +32.4 ps        +42.9 ps        +36.9 ps
+hold at FF                      +12.8 ps        +10.8 ps        +12.9 ps        +13.2 ps        +13.2 ps        +14.7 ps
+synthesis cells                 18,713          27,123          32,723          32,830          3,210           3,219
+placed cells                    22,846          34,544          39,197          40,878          7,995           7,701
+cell area                       3,230.7 um2     4,923.8 um2     4,847.5 um2     5,050.9 um2     932.8 um2       918.3 um2
+outline                         5,836.7 um2     6,651.3 um2     9,636.8 um2     10,716.0 um2    46,075.1 um2    46,075.1 um2
+utilization                     59.1%           78.6%           62.0%           57.6%           76.1%           85.8%
+power                           7.26 mW         11.29 mW        26.86 mW        29.70 mW        62.10 mW        81.29 mW
+static IR drop                  0.27%           0.33%           0.42%           0.61%           1.21%           1.48%
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The own checks of the same build: ``check-slvt-1000`` found SLVT on 22.6% of the bank's cells,
+19.3% of the steer's and 1.9% of the top's, 21.0% of the strip's 186,755 (900 MHz final: 21.0%,
+6.7%, 0.6% and 15.8%). ``check-flat-1000`` gave setup +8.5 ps at SS, hold +32.9 ps at SS and
++12.2 ps at FF, a clock spread of 64.9 ps at SS and 45.6 ps at FF, and a register pair figure of
+110.8 ps at SS, over the 100 ps target, and 71.3 ps at FF (900 MHz final: +11.1 ps, spread
+40.4 ps, pair 81.1 ps). The floorplan checks held the top's outline and 1,116 pins equal to the
+900 MHz final top's and its channels at most 10.42 um; the spare checks, reset and scan checks
+of every grade level, the Vt checks and the bank comparison passed. The spare clusters are 9, 15
+and 38 as at 900 MHz, with the farthest core point 19.8, 19.4 and 21.7 um from a cluster.
+
+.. image:: isq_top_1000.png
+   :width: 120px
+   :alt: the grade's routed top, steer at the north, banks 0 to 3 below on their 900 MHz centres
+
+The picture is ``make picture-isq_top-1000`` on run 41's build. The release run of release 1.3
+(``--release``) was not run.

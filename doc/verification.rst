@@ -451,7 +451,7 @@ rarely writes a consumer before its producer, or a producer in the younger slot 
 consumer waits, and its tests and vectors are fixed. The other two are in an entry's reset (a
 source tag's reset value, and the reset of its port bit), as in the ``m1`` bank. The comparison bench
 drives these cases, but as an extra bench of the bank's sign-off its coverage and mutant builds
-took over 45 GB of the machine's 47: the kernel stopped one and the other was stopped by hand in
+took over 45 GB of the machine's 47: the kernel stopped one and the other was stopped in
 the first record run. It is therefore no bench of the level, and the level's mutants stay open.
 
 Not run

@@ -167,8 +167,9 @@ pin that is more than 5 ps earlier than the latest: bank 0 took one buffer, bank
 one, 10 to 30 ps each, which brought the pair figure to 110.8 ps and the spread to 64.9 ps. The
 steer's registers (235.7 ps earliest) against bank 2's latest (346.5 ps) now set it. Two other
 forms (a buffer taken back when it overshot, and no buffer for a gap under 10 ps) would have
-left about 95 ps by their placed arrivals, but both gave detailed routes with 16 shorts at
-bank 2's wakeup pins, which extraction stopped on.
+left about 95 ps by an estimate from run 5's flat arrivals less the buffers' placed delays, but
+both gave detailed routes with 16 shorts at bank 2's wakeup pins, which extraction stopped on, so
+neither was timed flat.
 
 The top's worst path of each class in run 5, routed and extracted, against the partitions' views:
 

@@ -453,6 +453,8 @@ source tag's reset value, and the reset of its port bit), as in the ``m1`` bank.
 drives these cases, but as an extra bench of the bank's sign-off its coverage and mutant builds
 took over 45 GB of the machine's 47: the kernel stopped one and the other was stopped in
 the first record run. It is therefore no bench of the level, and the level's mutants stay open.
+The release run of release 1.3 (run 42) found the same 25 of 30. At the release bars an extra
+bench counts for no level, so there the row would stay open even with the comparison as one.
 
 Not run
 -------

@@ -238,5 +238,50 @@ and 38 as at 900 MHz, with the farthest core point 19.8, 19.4 and 21.7 um from a
    :width: 120px
    :alt: the grade's routed top, steer at the north, banks 0 to 3 below on their 900 MHz centres
 
-The picture is ``make picture-isq_top-1000`` on run 41's build. The release run of release 1.3
-(``--release``) was not run.
+The picture is ``make picture-isq_top-1000`` on run 41's build.
+
+Every grade level meets the grade's 1.000 ns at sign-off. No shorter period was run; by its
+setup slack at SS alone a level would close at about 0.989 ns (bank), 0.983 ns (steer) and
+0.984 ns (top), an estimate that leaves out what repair and the tree would do at another period.
+
+Release run
+-----------
+
+Run 42 is ``make -k -j2 signoff SIGNOFF_FLAGS=--release`` on ``fd33bc1`` in the checkout and
+build of run 41 (87 minutes), which rebuilt no layout. The release bars allow no open item, so
+the two pending rows fail there: ``isq_bank_1000`` is at SIGNOFF FAIL on its mutants alone (25 of
+30, 83.3%), and make then left out ``isq_top_1000``, whose sign-off follows the partitions'. That
+level's ``--release`` run was started by hand in the same checkout and build (17 minutes): SIGNOFF
+FAIL on its levels check alone, which reads the bank's verdict. The nine other levels' checks all
+passed, with their record checks: the seven levels of release 1.2 and ``isq_steer_1000`` are at
+SIGNOFF PASS under the release bars, and every figure equals run 41's (bank +10.9/+10.8 ps,
+steer +17.4/+13.2 ps, top +15.9/+14.7 ps, IR 0.33%, 0.61% and 1.48%, block power 81.29 mW,
+mutants 25 of 30, 27 of 30 and 29 of 30). The own checks of the same run repeated run 41's:
+all passed but ``check-flat-1000`` (register pair 110.8 ps at SS against 100 ps).
+
+Excerpts of run 42's log (the grade top's line from its run by hand):
+
+.. code-block:: text
+
+   SIGNOFF PASS isq_bank: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL isq_bank_1000 (not signed off): 26 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS isq_steer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isq_steer_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS isq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS isq_bank_final: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS isq_steer_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS isq_top_final: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS isq_top_final_m1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL isq_top_1000 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+   isq_bank_1000 mutants: fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   isq_top_1000 levels: fail isq_bank: build/signoff-runs/isq_bank_1000/report.json says FAIL
+
+   PASS SS setup_wns_ps 8.5 (>= 0)
+   PASS SS hold_wns_ps 32.9 (>= 0)
+   PASS SS skew_spread_ps 64.9 (<= 100)
+   FAIL SS skew_pair_register_ps 110.8 (<= 100)
+   PASS FF hold_wns_ps 12.2 (>= 0)
+   PASS FF skew_spread_ps 45.6 (<= 100)
+   PASS FF skew_pair_register_ps 71.3 (<= 100)
+   flat timing FAIL

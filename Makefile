@@ -603,6 +603,9 @@ G_FILES_isq_top := $(foreach level,$(PARTITIONS),$(call g_view_files,$(level)) $
 G_ENV_isq_top   := PARTITION_DIR=$(G_DIR)
 # The grade's top takes the 900 MHz top's outline and pins, which the final top keeps.
 G_FLOORPLAN_FROM_isq_top := build/isq_top/1_floorplan.odb
+# The grade's top is finished by a clock ECO on its routed database, which evens out the
+# partitions' register clocks (flow/g1000/clock_eco.tcl).
+G_SCRIPT_isq_top_9_finish := flow/g1000/clock_eco.tcl
 
 # $(call g_stage_rules,level,stage,previous file,script)
 define g_stage_rules
@@ -634,7 +637,7 @@ else
 $$(eval $$(call g_stage_rules,$(1),1_floorplan,$(G_DIR)/$(1)/synth/$(1).v $(G_FLOORPLAN_FROM_$(1)),flow/1_floorplan.tcl))
 endif
 previous := $(G_DIR)/$(1)/1_floorplan.odb
-$(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$$(eval $$(call g_stage_rules,$(1),$(stage),$$(previous),flow/$(stage).tcl))$$(eval previous := $(G_DIR)/$(1)/$(stage).odb))
+$(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$$(eval $$(call g_stage_rules,$(1),$(stage),$$(previous),$(or $(G_SCRIPT_$(1)_$(stage)),flow/$(stage).tcl)))$$(eval previous := $(G_DIR)/$(1)/$(stage).odb))
 
 $(G_DIR)/$(1)/10_views.sha: $(G_DIR)/$(1)/$(FINAL_STAGE).odb FORCE
 	$$(call stamp,$$@,$(G_DIR)/$(1)/$(FINAL_STAGE).odb flow/10_views.tcl $$(FLOW_SHARED) $(call g_cfg,$(1)) flow/$(1).cfg.tcl $(G_SRC)/constraints/$(1).sdc,$(1) g1000 10_views $(CORNERS) $$(PNR_SETTINGS))

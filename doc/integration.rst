@@ -251,4 +251,7 @@ port                                direction  900 MHz   1000 MHz
 
 The grade's partitions have new outlines and budgets of their own inside the top, so their views
 serve the grade's top alone. ``make handoff`` writes the grade's views into ``g1000/isq_bank``,
-``g1000/isq_steer`` and ``g1000/isq_top``, in the same form as the other revisions'.
+``g1000/isq_steer`` and ``g1000/isq_top``, in the same form as the other revisions'. From
+release 1.3.1 the grade's top is finished by a clock ECO that evens out the partitions' register
+clocks (runs record Speed grade 1000 MHz, section Clock ECO of the top); its views and netlists
+hold the ECO's three clock buffers.

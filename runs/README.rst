@@ -96,10 +96,12 @@ the cause and the fix.
 41                                    isq_steer  sign-off        +17.4     0         +13.2
 41                                    isq_top    sign-off        +15.9     0         +14.7
 41 release 1.3 record, 900 MHz        all seven  sign-off        as 30                                    Speed grade 1000 MHz
-42 release run of fd33bc1, grade     isq_bank   sign-off        +10.9     0         +10.8                Speed grade 1000 MHz
+42 release run of fd33bc1, grade      isq_bank   sign-off        +10.9     0         +10.8                Speed grade 1000 MHz
 42                                    isq_steer  sign-off        +17.4     0         +13.2
 42                                    isq_top    sign-off        +15.9     0         +14.7
-42 release run of fd33bc1, 900 MHz   all seven  sign-off        as 30                                    Speed grade 1000 MHz
+42 release run of fd33bc1, 900 MHz    all seven  sign-off        as 30                                    Speed grade 1000 MHz
+43 clock ECO of the grade top         isq_top    ECO             +31.9     0                    0    0    Speed grade 1000 MHz
+43 release 1.3.1 record, grade top    isq_top    sign-off        +14.4     0         +14.7
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 32 to 41 are release 1.3's (runs record Speed grade 1000 MHz), runs 32 to 40 the grade's

@@ -146,6 +146,7 @@ before it.
 4   banks 85.536 x 77.76 um, 7.344 um between,      +15.7 (route)   0            +10.2
     west channel 4.272 um
 5   as 4, banks' clock pins balanced                +17.3 (route)   0            +8.5
+6   as 5, finished by the clock ECO                 +31.9 (ECO)     0            +9.9
 ==  ==============================================  ==============  ===========  ==========
 
 Run 1's congestion lay in the east channel (610 gcell edges, vertical) and the channels between
@@ -170,6 +171,8 @@ forms (a buffer taken back when it overshot, and no buffer for a gap under 10 ps
 left about 95 ps by an estimate from run 5's flat arrivals less the buffers' placed delays, but
 both gave detailed routes with 16 shorts at bank 2's wakeup pins, which extraction stopped on, so
 neither was timed flat.
+
+Run 6 is the clock ECO of the next section, which finishes the top of run 5.
 
 The top's worst path of each class in run 5, routed and extracted, against the partitions' views:
 
@@ -238,7 +241,8 @@ and 38 as at 900 MHz, with the farthest core point 19.8, 19.4 and 21.7 um from a
    :width: 120px
    :alt: the grade's routed top, steer at the north, banks 0 to 3 below on their 900 MHz centres
 
-The picture is ``make picture-isq_top-1000`` on run 41's build.
+The picture is ``make picture-isq_top-1000`` on run 43's build, after the clock ECO below (run
+41's top differs from it in three clock buffers).
 
 Every grade level meets the grade's 1.000 ns at sign-off. No shorter period was run; by its
 setup slack at SS alone a level would close at about 0.989 ns (bank), 0.983 ns (steer) and
@@ -285,3 +289,60 @@ Excerpts of run 42's log (the grade top's line from its run by hand):
    PASS FF skew_spread_ps 45.6 (<= 100)
    PASS FF skew_pair_register_ps 71.3 (<= 100)
    flat timing FAIL
+
+Clock ECO of the top (release 1.3.1)
+------------------------------------
+
+Run 5's flat arrivals named the cause of the 110.8 ps register pair figure. The tree's balance
+works on placement estimates of the partitions' clock pins, which after routing stood up to
+15 ps away: the estimate had given bank 2 a balance buffer, and routed, bank 2's pin came 16.4 ps
+after the latest other bank's. And the partitions differ inside: flat register arrivals less the
+routed pin arrival were 144.6 to 193.3 ps in a bank and 126.2 to 181.4 ps in the steer, whose
+registers therefore stand about 15 ps nearer its pin. The steer's earliest registers (235.7 ps)
+and bank 2's latest (346.5 ps) set the figure.
+
+``flow/g1000/clock_eco.tcl`` now finishes the grade's top in place of ``flow/9_finish.tcl``. On
+the routed top (8_vt), extracted at SS, it takes each partition's register clock as its pin
+arrival plus that offset (0 for a bank, -15 ps for the steer), takes a balance buffer out where
+that brings its partition nearer the median of the others, and gives a partition more than 5 ps
+earlier than the latest the buffer whose delay, tried in place, comes nearest to the gap. Only
+the changed clock nets are routed again (4 nets, no router violation), and the top is filled and
+written as before. Run 43 is its build in the release checkout, from c49629b:
+
+=================  ==========  ==========  =================================================
+partition          pin before  pin after   change
+=================  ==========  ==========  =================================================
+u_steer            129.8 ps    152.5 ps    BUFx3_ASAP7_75t_SL ahead of the pin (30.3 ps
+                                           against a gap of 22.0 ps)
+u_bank0            129.5 ps    129.5 ps    none: the nearest buffer adds 18.2 ps to a gap of
+                                           7.3 ps
+u_bank1            136.3 ps    136.3 ps    none
+u_bank2            153.2 ps    142.4 ps    balance buffer out (30.0 ps), BUFx3_ASAP7_75t_SL
+                                           in (19.0 ps against 13.6 ps)
+u_bank3            136.8 ps    136.8 ps    none
+=================  ==========  ==========  =================================================
+
+The register clocks came from 38.3 to 12.9 ps apart. Flat timing of the strip on the same build
+(``make check-flat-1000``) passed: setup +9.9 ps at SS (+8.5 before), hold +32.9 ps at SS and
++12.2 ps at FF (unchanged), clock spread 37.8 ps at SS and 39.0 ps at FF (64.9 and 45.6 before),
+register pair 85.4 ps at SS and 61.8 ps at FF (110.8 and 71.3 before). The flat register
+arrivals at SS:
+
+===========  ======  ================  ================
+level        pins    early, earliest   late, latest
+===========  ======  ================  ================
+top          908     257.8 ps          318.5 ps
+u_bank0      3,787   255.0 ps          322.8 ps
+u_bank1      3,787   262.4 ps          329.7 ps
+u_bank2      3,787   265.1 ps          334.9 ps
+u_bank3      3,787   261.5 ps          330.9 ps
+u_steer      3,330   249.5 ps          327.1 ps
+===========  ======  ================  ================
+
+The two new buffers are SLVT, the top's other clock buffers LVT; the top's SLVT share went from
+1.9% to 2.0% and the strip's stays 21.0%. The same build's own checks of the top (floorplan,
+spares, scan, Vt) and the strip's SLVT check passed. The grade top's sign-off with ``--record``
+on that build (run 43): SIGNOFF OPEN on its pending levels row alone, every other check passed,
+setup +14.4 ps at SS (+15.9 before; its worst path now runs from the steer, whose clock comes
+later, into bank 3), hold +14.7 ps, block power 81.29 mW; ``runs/signoff.csv`` holds its figures
+from commit ``08b8790``. The picture above is ``make picture-isq_top-1000`` on that build.

@@ -102,6 +102,8 @@ the cause and the fix.
 42 release run of fd33bc1, 900 MHz    all seven  sign-off        as 30                                    Speed grade 1000 MHz
 43 clock ECO of the grade top         isq_top    ECO             +31.9     0                    0    0    Speed grade 1000 MHz
 43 release 1.3.1 record, grade top    isq_top    sign-off        +14.4     0         +14.7
+44 release run of 08b8790, grade      isq_top    sign-off        +14.4     0         +14.7                Speed grade 1000 MHz
+44 release run of 08b8790, others     nine       sign-off        as 42
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 32 to 41 are release 1.3's (runs record Speed grade 1000 MHz), runs 32 to 40 the grade's

@@ -346,3 +346,25 @@ on that build (run 43): SIGNOFF OPEN on its pending levels row alone, every othe
 setup +14.4 ps at SS (+15.9 before; its worst path now runs from the steer, whose clock comes
 later, into bank 3), hold +14.7 ps, block power 81.29 mW; ``runs/signoff.csv`` holds its figures
 from commit ``08b8790``. The picture above is ``make picture-isq_top-1000`` on that build.
+
+Run 44 is the release run of release 1.3.1 on ``08b8790``, in the checkout and build of runs 41
+to 43: ``make -k -j2 signoff SIGNOFF_FLAGS=--release`` (89 minutes) and, since make leaves the
+grade's top out once its bank fails, ``signoff run signoff/isq_top_1000.toml --release`` by hand
+(10 minutes). The nine levels whose inputs the ECO leaves alone gave run 42's verdicts and
+figures; the grade's top is at SIGNOFF FAIL on its levels check alone, with 30 checks passed,
+its record check among them. Every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isq_bank_1000 (not signed off): 26 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS isq_steer_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL isq_top_1000 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+   PASS SS setup_wns_ps 9.9 (>= 0)
+   PASS SS hold_wns_ps 32.9 (>= 0)
+   PASS SS skew_spread_ps 37.8 (<= 100)
+   PASS SS skew_pair_register_ps 85.4 (<= 100)
+   PASS FF hold_wns_ps 12.2 (>= 0)
+   PASS FF skew_spread_ps 39.0 (<= 100)
+   PASS FF skew_pair_register_ps 61.8 (<= 100)
+   flat timing PASS

@@ -6,25 +6,73 @@ source flow/late_common.tcl
 # and then fills and writes the finished views as flow/9_finish.tcl does.
 #
 # The tree's balance (6_cts, PARTITION CLOCKS) works on placement estimates and on the
-# partitions' clock pins. In the routed top of run 41 the pins' arrivals stood up to 15 ps from
-# those estimates (bank 2 16.4 ps after the latest other bank, with a balance buffer that the
-# estimate had asked for), and the steer's registers are clocked sooner after its pin than a
-# bank's are after theirs. Flat timing of run 41 gave, at SS, register arrivals less the routed
-# pin arrival of:
-#
-#   partition   early, earliest   late, latest
-#   bank        144.6 ps          193.3 ps
-#   steer       126.2 ps          181.4 ps
-#
-# so the steer's registers stand 18.4 and 11.9 ps, 15 ps on the mean, nearer to its pin than a
-# bank's. clock_register_offsets holds that offset for each partition, and a partition's register
-# clock is its routed pin arrival (extracted, SS) plus its offset. The register pair skew of the
-# flat strip (latest late arrival less earliest early arrival) was 110.8 ps against 100 ps, set by
-# the steer's earliest registers and bank 2's latest.
+# partitions' clock pins. After routing the pins' arrivals stood up to 15 ps from those
+# estimates, and a partition's registers are clocked at their own distance after its pin, which
+# differs between the steer and a bank and moves with the slew at the pin. A partition's
+# register clock is taken here as its routed pin arrival (extracted, SS) plus its register
+# offset: the middle of its registers' earliest early and latest late clock arrival after the
+# pin. The offsets are measured at run time, in a session of their own for each partition
+# instance (CLOCK_OFFSET_LEVEL), from the partition's finished netlist and its SS parasitics of
+# the same build, with the pin's routed slew at its clock port and no driving cell.
 
 set clock_eco_tolerance 5.0
-set clock_eco_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
-set clock_register_offsets {u_steer -15.0 u_bank0 0.0 u_bank1 0.0 u_bank2 0.0 u_bank3 0.0}
+set clock_eco_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+
+# REGISTER OFFSETS OF ONE PARTITION
+if {[info exists ::env(CLOCK_OFFSET_LEVEL)]} {
+    set level $::env(CLOCK_OFFSET_LEVEL)
+    set corner $::env(CLOCK_OFFSET_CORNER)
+    set macro_lef_files [list $platform_dir/lef/fakeregfile_32x46.lef]
+    set macro_lib_files [list $platform_dir/lib/NLDM/fakeregfile_32x46.lib]
+    foreach lef [concat $lef_files $macro_lef_files] {
+        read_lef $lef
+    }
+    foreach lib [corner_lib_files $corner] {
+        read_liberty $lib
+    }
+    read_verilog $partition_dir/$level/9_finish.v
+    link_design $level
+    read_spef $partition_dir/$level/10_views_$corner.spef
+
+    # The partition's own constraints without their drivers (VIEW_SDC), as its views are
+    # written, so that the port takes the slew that the top's wire gives it.
+    set ::env(VIEW_SDC) 1
+    set ::clock_tree_built 1
+    set sdc_file [file dirname $sdc_file]/$level.sdc
+    read_constraints
+    set_input_transition $::env(CLOCK_OFFSET_SLEW) [get_ports clk]
+
+    # As the flat timing counts them: every rising-edge register of clk, the SRAMs included, but
+    # spare flops whose data input is still tied.
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match spare_* [get_full_name $cell]]} {
+            set data [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "name == D"]]
+            set drivers [get_pins -quiet -of_objects $data -filter "direction == output"]
+            if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} continue
+        }
+        set early_pin [get_property $pin arrival_min_rise]
+        set late_pin [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early_pin] || ![string is double -strict $late_pin]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        if {!$count || $early_pin < $early} {
+            set early $early_pin
+        }
+        if {!$count || $late_pin > $late} {
+            set late $late_pin
+        }
+        incr count
+    }
+    if {$count < 100} {
+        error "$count registers of clk in $level"
+    }
+    set channel [open $::env(CLOCK_OFFSET_FILE) w]
+    puts $channel [format "%s %s %d %.2f %.2f" $level $corner $count $early $late]
+    close $channel
+    exit
+}
 
 read_libraries
 read_db $build_dir/8_vt.odb
@@ -46,30 +94,79 @@ proc pin_arrival {name} {
 }
 
 proc register_clock {name} {
-    expr {[pin_arrival $name] + [dict get $::clock_register_offsets $name]}
+    lassign [dict get $::offsets $name] early late
+    expr {[pin_arrival $name] + ($early + $late) / 2.0}
 }
 
 proc report_partitions {title} {
     puts $title
     set values {}
-    foreach name [dict keys $::clock_register_offsets] {
+    set earliest {}
+    set latest {}
+    foreach name $::partitions {
+        lassign [dict get $::offsets $name] early late
+        set pin [pin_arrival $name]
         set value [register_clock $name]
         lappend values $value
-        puts [format "  %-8s pin %6.1f ps  registers %6.1f ps" $name [pin_arrival $name] $value]
+        lappend earliest [expr {$pin + $early}]
+        lappend latest [expr {$pin + $late}]
+        puts [format "  %-8s pin %6.1f ps  offsets %6.1f %6.1f ps  registers %6.1f to %6.1f ps, middle %6.1f ps" \
+            $name $pin $early $late [expr {$pin + $early}] [expr {$pin + $late}] $value]
     }
     set range [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    puts [format "  range of the register clocks %.1f ps" $range]
-    return $range
+    set pair [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
+    puts [format "  range of the register clocks %.1f ps, latest late less earliest early %.1f ps" $range $pair]
+    return [list $range $pair]
 }
 
-set range_before [report_partitions "routed top, extracted at SS, before the change"]
+# PARTITIONS AND THEIR OFFSETS
+# Each instance is measured with its own pin slew, which sets how soon its tree starts.
+proc measure_offsets {} {
+    set offsets {}
+    foreach name $::partitions {
+        set level [[[$::block findInst $name] getMaster] getName]
+        set slew [get_property [get_pins $name/clk] slew_max_rise]
+        set offset_file $::build_dir/clock_eco_offset_$name.txt
+        file delete $offset_file
+        set ::env(CLOCK_OFFSET_LEVEL) $level
+        set ::env(CLOCK_OFFSET_CORNER) $::slow_corner
+        set ::env(CLOCK_OFFSET_SLEW) $slew
+        set ::env(CLOCK_OFFSET_FILE) $offset_file
+        exec [info nameofexecutable] -threads $::threads -exit $::script >& $::build_dir/clock_eco_offset_$name.log
+        foreach key {LEVEL CORNER SLEW FILE} {
+            unset ::env(CLOCK_OFFSET_$key)
+        }
+        set channel [open $offset_file]
+        lassign [read $channel] - - count early late
+        close $channel
+        puts [format "%s (%s, %d registers, pin slew %.1f ps): register offsets %.1f to %.1f ps at %s" \
+            $name $level $count $slew $early $late $::slow_corner]
+        dict set offsets $name [list $early $late]
+    }
+    return $offsets
+}
+
+set script [info script]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partition_stack} {
+        lappend partitions [$inst getName]
+    }
+}
+set partitions [lsort $partitions]
+if {[llength $partitions] != 5} {
+    error "[llength $partitions] partitions in $design"
+}
+
+set offsets [measure_offsets]
+lassign [report_partitions "routed top, extracted at SS, before the change"] range_before pair_before
 
 # PLAN
 # From the extracted top: each partition's register clock and its balance buffers with their
 # delays, the last ahead of the pin first.
 set clocks {}
 set buffers {}
-foreach name [dict keys $clock_register_offsets] {
+foreach name $partitions {
     dict set clocks $name [register_clock $name]
     dict set buffers $name {}
     set iterm [[$block findInst $name] findITerm clk]
@@ -112,7 +209,7 @@ proc others_median {name} {
 
 # A buffer is taken out where that brings its partition nearer to the median of the others.
 set removals {}
-foreach name [dict keys $clock_register_offsets] {
+foreach name $partitions {
     foreach entry [dict get $buffers $name] {
         lassign $entry inst delay
         set now [dict get $clocks $name]
@@ -149,7 +246,7 @@ foreach inst $removals {
 # net.
 set latest [tcl::mathfunc::max {*}[dict values $clocks]]
 set added {}
-foreach name [dict keys $clock_register_offsets] {
+foreach name $partitions {
     set gap [expr {$latest - [dict get $clocks $name]}]
     if {$gap <= $clock_eco_tolerance} continue
     set clock_pin [[$block findInst $name] findITerm clk]
@@ -254,13 +351,19 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_finish.spef
 read_spef $build_dir/9_finish.spef
 read_late_constraints
-set range_after [report_partitions "after the change, extracted at SS"]
+set offsets [measure_offsets]
+lassign [report_partitions "after the change, extracted at SS"] range_after pair_after
 set report [open $build_dir/clock_eco.rpt w]
 puts $report "taken_out $removed"
 puts $report "added $added"
 puts $report "nets_rerouted [llength $changed]"
 puts $report [format "register_clock_range_before_ps %.1f" $range_before]
 puts $report [format "register_clock_range_after_ps %.1f" $range_after]
+puts $report [format "register_pair_before_ps %.1f" $pair_before]
+puts $report [format "register_pair_after_ps %.1f" $pair_after]
+foreach name $partitions {
+    puts $report [format "offset_ss_ps %s %.1f %.1f" $name {*}[dict get $offsets $name]]
+}
 puts $report [format "setup_wns_ss_ps %.1f" [expr {[worst_slack -max] * 1.0}]]
 puts $report [format "hold_wns_ss_ps %.1f" [expr {[worst_slack -min] * 1.0}]]
 close $report

@@ -580,7 +580,10 @@ G_SRC     := $(G_DIR)/src
 G_PATCHES ?= $(sort $(wildcard eco/g1000/*.patch))
 G_LEVELS  := $(addsuffix -1000,$(LEVELS))
 g_cfg      = $(wildcard flow/g1000/$(1).cfg.tcl)
-g_design_files = $(subst build/g1000/,$(G_DIR)/,$(call design_files,$(1)_1000))
+# G_DROP_FILES leaves files out of a level's list, such as the producer mask's module in a trial
+# of the bank without it.
+G_DROP_FILES ?=
+g_design_files = $(filter-out $(G_DROP_FILES),$(subst build/g1000/,$(G_DIR)/,$(call design_files,$(1)_1000)))
 
 $(G_SRC)/inputs.sha: $(M1_SRC)/applied FORCE
 	$(call stamp,$@,$(M1_SRC)/inputs.sha $(G_PATCHES),grade sources)
@@ -676,6 +679,25 @@ check-bank-compare-naive: g1000-src m1-src
 		$(G_SRC) $(M1_SRC) > $(BANK_CMP_DIR)/naive/runs.log 2>&1; then echo "the comparison passed the naive bank"; exit 1; fi
 	@grep -E 'BANK_COMPARE FAIL seed [0-9]+ cycle [0-9]+' $(BANK_CMP_DIR)/naive/runs.log || \
 		{ cat $(BANK_CMP_DIR)/naive/runs.log; echo "the naive bank's runs failed without a mismatch"; exit 1; }
+
+# BENCH PATCH
+# The grade's bench patch (eco/g1000/bench.patch) may only add to the locked bench, model and
+# vectors, and every locked vector file must come out as without it. A patch that drops a line,
+# and one whose added line moves a locked case's vectors, must fail the check.
+BENCH_PATCH_DIR ?= build/bench_patch
+BENCH_PATCH_BAD := drop_line:removes\ or\ changes\ a\ line added_line_moves_vectors:differs\ from\ the\ locked
+
+.PHONY: check-bench-patch-1000 check-bench-patch-bad
+check-bench-patch-1000: m1-src
+	python3 tests/g1000/check_bench_patch.py --base $(M1_SRC) --patch eco/g1000/bench.patch --work $(BENCH_PATCH_DIR)/grade
+
+check-bench-patch-bad: m1-src
+	@mkdir -p $(BENCH_PATCH_DIR); for pair in $(BENCH_PATCH_BAD); do patch=$${pair%%:*}; expected=$${pair#*:}; \
+		if python3 tests/g1000/check_bench_patch.py --base $(M1_SRC) --patch tests/g1000/$$patch.patch \
+			--work $(BENCH_PATCH_DIR)/$$patch > $(BENCH_PATCH_DIR)/$$patch.log 2>&1; then \
+			echo "the check passed $$patch.patch"; exit 1; fi; \
+		grep -E "^FAIL .*$$expected" $(BENCH_PATCH_DIR)/$$patch.log || \
+			{ cat $(BENCH_PATCH_DIR)/$$patch.log; echo "$$patch.patch failed without the expected finding"; exit 1; }; done
 
 # Flat timing of the grade's strip.
 G_FLAT_DIR       := $(G_DIR)/flat

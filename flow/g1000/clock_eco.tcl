@@ -89,13 +89,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc pin_arrival {name} {
-    get_property [get_pins $name/clk] arrival_max_rise
+proc pin_arrival {name {side max}} {
+    get_property [get_pins $name/clk] arrival_${side}_rise
 }
 
+# The middle of the partition's earliest early and latest late register clock.
 proc register_clock {name} {
     lassign [dict get $::offsets $name] early late
-    expr {[pin_arrival $name] + ($early + $late) / 2.0}
+    expr {([pin_arrival $name min] + $early + [pin_arrival $name max] + $late) / 2.0}
 }
 
 proc report_partitions {title} {
@@ -105,13 +106,14 @@ proc report_partitions {title} {
     set latest {}
     foreach name $::partitions {
         lassign [dict get $::offsets $name] early late
-        set pin [pin_arrival $name]
+        set pin_early [pin_arrival $name min]
+        set pin_late [pin_arrival $name max]
         set value [register_clock $name]
         lappend values $value
-        lappend earliest [expr {$pin + $early}]
-        lappend latest [expr {$pin + $late}]
-        puts [format "  %-8s pin %6.1f ps  offsets %6.1f %6.1f ps  registers %6.1f to %6.1f ps, middle %6.1f ps" \
-            $name $pin $early $late [expr {$pin + $early}] [expr {$pin + $late}] $value]
+        lappend earliest [expr {$pin_early + $early}]
+        lappend latest [expr {$pin_late + $late}]
+        puts [format "  %-8s pin %6.1f to %6.1f ps  offsets %6.1f %6.1f ps  registers %6.1f to %6.1f ps, middle %6.1f ps" \
+            $name $pin_early $pin_late $early $late [expr {$pin_early + $early}] [expr {$pin_late + $late}] $value]
     }
     set range [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     set pair [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]

@@ -680,6 +680,19 @@ check-bank-compare-naive: g1000-src m1-src
 	@grep -E 'BANK_COMPARE FAIL seed [0-9]+ cycle [0-9]+' $(BANK_CMP_DIR)/naive/runs.log || \
 		{ cat $(BANK_CMP_DIR)/naive/runs.log; echo "the naive bank's runs failed without a mismatch"; exit 1; }
 
+# The locked bench's producer-mask case on the grade's bank with the naive producer bits. Only a
+# reported mismatch and BENCH FAIL count.
+BENCH_NAIVE_DIR   ?= build/bench_naive
+BENCH_NAIVE_TESTS ?= mask
+
+.PHONY: check-bench-naive-1000
+check-bench-naive-1000: g1000-src
+	@mkdir -p $(BENCH_NAIVE_DIR); if BENCH_NAIVE_DIR=$(BENCH_NAIVE_DIR) bash tools/bench_naive.sh --dut-patch tests/g1000/naive.patch \
+		--tests $(BENCH_NAIVE_TESTS) $(G_SRC) > $(BENCH_NAIVE_DIR)/runs.log 2>&1; then cat $(BENCH_NAIVE_DIR)/runs.log; \
+		echo "the locked bench passed the naive bank"; exit 1; fi
+	@grep -E '^VECTOR MISMATCH cycle [0-9]+' $(BENCH_NAIVE_DIR)/runs.log | head -1 && grep -E '^BENCH FAIL after' $(BENCH_NAIVE_DIR)/runs.log || \
+		{ cat $(BENCH_NAIVE_DIR)/runs.log; echo "the naive bank's bench run failed without a mismatch"; exit 1; }
+
 # BENCH PATCH
 # The grade's bench patch (eco/g1000/bench.patch) may only add to the locked bench, model and
 # vectors, and every locked vector file must come out as without it. A patch that drops a line,
@@ -743,7 +756,7 @@ check-scan-$(1)-1000: flow-$(1)-1000 $(if $(filter isq_top,$(1)),flow-1000)
 endef
 $(foreach level,$(LEVELS),$(eval $(call g_check_rules,$(level))))
 
-G_OWN_CHECKS := check-bank-compare check-slvt-1000 check-flat-1000 check-spares-1000 $(foreach level,$(LEVELS),check-vt-$(level)-1000 check-floorplan-$(level)-1000 check-reset-$(level)-1000 check-scan-$(level)-1000)
+G_OWN_CHECKS := check-bank-compare check-bench-patch-1000 check-bench-patch-bad check-bench-naive-1000 check-slvt-1000 check-flat-1000 check-spares-1000 $(foreach level,$(LEVELS),check-vt-$(level)-1000 check-floorplan-$(level)-1000 check-reset-$(level)-1000 check-scan-$(level)-1000)
 
 # Sign-off, bench and early check of the grade, each level with its own configuration.
 define g_signoff_rules

@@ -54,7 +54,7 @@
       "+test=workload +cases=build/g1000/src/tests/cases/",
       "+test=chains,crossbank +cases=build/g1000/src/tests/cases/",
       "+test=inflight,wbuf +cases=build/g1000/src/tests/cases/",
-      "+test=banks,disable +cases=build/g1000/src/tests/cases/",
+      "+test=banks,disable,mask +cases=build/g1000/src/tests/cases/",
       "+test=core_reset +cases=build/g1000/src/tests/cases/",
       "+test=regport +cases=build/g1000/src/tests/cases/",
       "+test=resets +cases=build/g1000/src/tests/cases/",

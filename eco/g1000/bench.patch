@@ -1,6 +1,6 @@
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -2946,6 +2946,581 @@
+@@ -2946,6 +2946,579 @@
      return h
  
  
@@ -15,7 +15,6 @@
 +        self.slots = [[None] * entries for _ in range(im.BANKS)]
 +        self.where = {}
 +        self.slot = {}
-+        self.written = {}
 +        self.done = 0
 +
 +    def update(self, trace):
@@ -32,7 +31,6 @@
 +                self.slots[bank][entry] = uop
 +                self.where[uop] = (bank, entry)
 +                self.slot[uop] = count
-+                self.written[uop] = cycle
 +            elif (kind == "grant" and not event[5]) or kind == "free":
 +                bank, uop = event[2], event[4] if kind == "grant" else event[3]
 +                self.slots[bank][self.slots[bank].index(uop)] = None
@@ -293,7 +291,7 @@
 +# of the tag. Shape 0 grants the older first, 1 the younger, 2 both in one cycle on the two ports,
 +# and in shape 3 the younger comes from the waiting buffer after the consumers and is granted
 +# first. The producer granted first is made last, so that the harness counts it as the tag's.
-+def pair_producers_round(h, entries, bank, emap, shape, trig):
++def pair_producers_round(h, shape, trig):
 +    first_tag, second_tag, release = (dst(h, u) for u in trig)
 +    mark = len(h.model.trace)
 +    tag = h.pool.take()
@@ -340,7 +338,7 @@
 +# granted under the load and cancelled two cycles later, when Q, a single-cycle micro-op of
 +# another tag, is written into entry j. Q is granted in the cycle in which the cancel clears the
 +# consumers, which must wait for the load's resend.
-+def reuse_round(h, entries, bank, emap, j, trig):
++def reuse_round(h, bank, emap, j, trig):
 +    wake, filler = (dst(h, u) for u in trig)
 +    mark = len(h.model.trace)
 +    fillers = [waiter(h, filler, h.rng.randrange(2), 0, None) for _ in range(j)]
@@ -384,10 +382,10 @@
 +    holds = park(h, entries, bank)
 +    rounds = column_rounds(h, entries, bank, emap)
 +    for shape in range(4):
-+        pair_producers_round(h, entries, bank, emap, shape, trig[:3])
++        pair_producers_round(h, shape, trig[:3])
 +        trig = trig[3:]
 +    for j in range(23):
-+        reuse_round(h, entries, bank, emap, j, trig[:2])
++        reuse_round(h, bank, emap, j, trig[:2])
 +        trig = trig[2:]
 +    for uop in holds + trig:
 +        h.release_held(uop)
@@ -401,7 +399,7 @@
 +# from the first cycle after it, which is written in the first cycle in which the banks can
 +# take a write. The first group after the second reset puts a producer and its consumer into one
 +# write of banks 0 and 1.
-+def reset_round(h, entries, emap, pairs):
++def reset_round(h, entries, pairs):
 +    waits = held(h, ["load"] * 4)
 +    mark = len(h.model.trace)
 +    lists = [[waiter(h, dst(h, waits[b]), h.rng.randrange(2), h.rng.choice((0, 1, 2, 3)), other_source(h))
@@ -537,7 +535,7 @@
 +
 +    # writes in the first cycle after a reset
 +    for pairs in (False, True):
-+        reset_round(h, entries, emap, pairs)
++        reset_round(h, entries, pairs)
 +    h.drain()
 +    h.final_checks()
 +
@@ -582,7 +580,7 @@
  CASES = {
      "workload": case_workload,
      "chains": case_chains,
-@@ -2971,6 +3546,7 @@
+@@ -2971,6 +3544,7 @@
      "cancel_full": case_cancel_full,
      "mode_traffic": case_mode_traffic,
      "mode_reset": case_mode_reset,

@@ -489,8 +489,11 @@ cycles; static IR against the top's 2%.
      - ``check-bank-compare``, case ``g1_late_producer`` (the producer written later on lane 0
        behind eight older entries, in the younger bus slot, and a three-link chain written in
        reverse) and random traffic, which counts wakeups from producers written after their
-       consumer; ``check-bank-compare-naive`` fails on that case and every random seed; the
-       locked bench at the grade's levels
+       consumer; ``check-bank-compare-naive`` fails on that case and every random seed; from
+       release 1.3.2 also the grade levels' own bench, case ``mask`` (consumers written before
+       their producer, the producer on lane 0 or 1 into the older or the younger bus slot, every
+       pair of entries, source and slot that the steer can reach, in every bank), which
+       ``check-bench-naive-1000`` must see fail on the naive bank
    * - G2
      - The pointer leaves the loop's worst paths in place: the entry write's snoop still runs
        grant, tag mux, wire and comparator, and the final bank's worst loop path (registered
@@ -519,7 +522,9 @@ cycles; static IR against the top's 2%.
      - Bit j of every mask is cleared while entry j is free and loaded again at j's write.
      - ``check-bank-compare``, case ``g4_slot_reused`` (the review's case and a multi-cycle
        producer freed when its shadow closes), and random traffic, which counts grants of a
-       former producer's entry while its consumer waits
+       former producer's entry while its consumer waits; from release 1.3.2 also case ``mask`` of the grade
+       levels' bench (a freed producer's entry written again and granted in the cancel's cycle
+       while its consumers wait for the resend, in entries 0 to 22 of every bank)
    * - G5
      - Two producers of one tag in one bank: one index names only one of them, so C waits for
        the later producer, and an OR encoder names an unrelated entry.
@@ -528,4 +533,6 @@ cycles; static IR against the top's 2%.
      - ``check-bank-compare``, case ``g5_two_producers`` (either producer granted first, both
        together, one written before and one after the consumer, an unrelated producer in the
        entry an OR of the indices would name), and random traffic, which counts two-producer
-       wakeups
+       wakeups; from release 1.3.2 also case ``mask`` of the grade levels' bench (the older
+       or the younger producer granted first, both on the two ports in one cycle, and the younger
+       from the waiting buffer after the consumers, in every bank)

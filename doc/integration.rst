@@ -253,5 +253,7 @@ The grade's partitions have new outlines and budgets of their own inside the top
 serve the grade's top alone. ``make handoff`` writes the grade's views into ``g1000/isq_bank``,
 ``g1000/isq_steer`` and ``g1000/isq_top``, in the same form as the other revisions'. From
 release 1.3.1 the grade's top is finished by a clock ECO that evens out the partitions' register
-clocks (runs record Speed grade 1000 MHz, section Clock ECO of the top); its views and netlists
-hold the ECO's three clock buffers.
+clocks (runs record Speed grade 1000 MHz, section Clock ECO of the top), and its views and
+netlists hold the ECO's clock buffers. From release 1.3.2 the ECO measures each partition's
+register offsets in the same build, so a rebuilt partition needs no new numbers, and its buffers
+are LVT, as the top's other clock buffers (runs record Speed grade 1000 MHz, section Release 1.3.2).

@@ -199,6 +199,14 @@ or report section, an unparsed line, a crash or a time-out).
    * - threshold recovery
      - The routed DEF after the recovery stage differs from the one before only in masters of one
        footprint, no clock cell changes master, and the wiring is identical (``check-vt``).
+   * - grade bench patch
+     - The grade's bench patch only adds to the locked testbench, generator and vectors, leaves
+       the locked model alone, and every locked vector file comes out byte for byte as without it
+       (``check-bench-patch-1000``); a patch that drops a line and one whose added line moves a
+       locked case fail it (``check-bench-patch-bad``).
+   * - grade bench, naive bank
+     - The locked testbench with the grade's case ``mask`` reports a vector mismatch and BENCH
+       FAIL on the grade's bank with the naive producer bits (``check-bench-naive-1000``).
 
 CI runs, for both revisions side by side, the testbench with mutants at every level and coverage
 at the top (``signoff run --only lock,design,bench,...``), the early check on every level, the
@@ -388,10 +396,10 @@ from its ``BENCH PASS`` or ``BENCH FAIL`` line.
 Speed grade 1000 MHz
 --------------------
 
-The grade's levels run the locked testbench, vectors and model of revision ``m1`` unchanged, at
-the grade's period of 1.0 ns, which the bench takes from each level's design file. The grade
-changes only the bank's own wakeup, so its bank is also compared with the ``m1`` bank, cycle by
-cycle at all of its outputs (``tests/g1000/bank_compare_tb.sv``, run by ``make
+The grade's levels run the locked testbench, vectors and model of revision ``m1`` at the grade's
+period of 1.0 ns, which the bench takes from each level's design file, with one vector case of
+their own, ``mask`` (below). The grade changes only the bank's own wakeup, so its bank is also
+compared with the ``m1`` bank, cycle by cycle at all of its outputs (``tests/g1000/bank_compare_tb.sv``, run by ``make
 check-bank-compare``). The reference is the ``m1`` bank with its modules renamed at run time.
 Both banks take the same inputs, and the first difference, or an unknown value on a reference
 output, fails the run with its seed, cycle and signal.
@@ -442,19 +450,64 @@ column load on ``scan_en`` is not compared here (a scratch run with ``scan_en`` 
 three seeds), and the bench compares ``gnt_tag`` also in cycles without a grant, where the
 specification leaves it open.
 
-The grade's levels draw their mutants from the grade's RTL, and at the bank's level the locked
-bench caught 25 of 30 in the record run of release 1.3 (run 41; two others proved equivalent),
-against the specification's 85%, as in a trial sign-off of the bank before. Three survivors are
-in the producer mask: bit 6 of entry 19's c-2 shadow term stuck at 0, and two column loads from
-the younger bus slot stuck at 0 (entry 9's source 0 and entry 5's source 1). The locked bench
-rarely writes a consumer before its producer, or a producer in the younger slot while such a
-consumer waits, and its tests and vectors are fixed. The other two are in an entry's reset (a
-source tag's reset value, and the reset of its port bit), as in the ``m1`` bank. The comparison bench
-drives these cases, but as an extra bench of the bank's sign-off its coverage and mutant builds
-took over 45 GB of the machine's 47: the kernel stopped one and the other was stopped in
-the first record run. It is therefore no bench of the level, and the level's mutants stay open.
-The release run of release 1.3 (run 42) found the same 25 of 30. At the release bars an extra
-bench counts for no level, so there the row would stay open even with the comparison as one.
+The grade's levels draw their mutants from the grade's RTL. At the bank's level the locked bench
+alone caught 25 of 30 in release 1.3 (run 41; two others proved equivalent), against the
+specification's 85%. Three survivors were in the producer mask: bit 6 of entry 19's c-2 shadow
+term stuck at 0, and two column loads from the younger bus slot stuck at 0 (entry 9's source 0,
+and entry 5's source 1 with its producer in entry 1). The locked bench rarely writes a consumer
+before its producer, or a producer in the younger slot while such a consumer waits.
+
+From release 1.3.2 the grade's levels add the vector case ``mask``, written by the locked
+generator with ``eco/g1000/bench.patch`` and replayed by the locked testbench after ``banks`` and
+``disable`` in one of the twelve runs. The patch only adds to the generator, and
+``check-bench-patch-1000`` holds it to that: it fails on a removed or changed line of the
+testbench, model or generator, on any change to the locked model, and on any locked vector file
+that comes out different, and it was seen to fail on a patch that drops a line and on one whose
+added line moves a locked case (``check-bench-patch-bad``). The case drives only what the top's
+ports allow, and the generator stops unless every event below reached its minimum:
+
+================================  ===================================================================
+part of ``mask``                  what it drives
+================================  ===================================================================
+c-2 and c-1 rounds                a load wakes Q, Q is granted under it and wakes P, so P is granted
+                                  under the shadow of two cycles back (or of the load's own cycle),
+                                  then the cancel two cycles after the load and the load's resend;
+                                  every pair of consumer entry, producer entry and source in every
+                                  bank (4,416 of each)
+column rounds                     consumers written before their producer, which leaves the waiting
+                                  buffer on lane 0 or 1 into the older or the younger write slot
+                                  behind older entries, one bank at a time with the other three
+                                  full, until every pair of consumer entry, producer entry, source
+                                  and slot that the steer can reach was met (513 rounds)
+two producers                     two producers of one tag, the older or the younger granted first,
+                                  both on the two ports in one cycle, or the younger from the
+                                  waiting buffer after the consumers (196 wakeups)
+reuse                             a producer granted without a shadow and freed while a load wakes
+                                  its consumers under a shadow, its entry written again and granted
+                                  in the cancel's cycle, the consumers waiting for the resend
+                                  (entries 0 to 22 of every bank)
+writes after reset                two core resets in traffic, each followed by a group written in
+                                  the first cycle that a write can reach the banks
+================================  ===================================================================
+
+Entry 23 never holds a consumer of a late producer, since the reserve keeps a bank's last entry
+free while the producer waits in the buffer, and a younger-slot write never takes entry 0. Two
+producers reach consumer entries 2 to 17 only, reuse is one event an entry, and the writes after
+reset land in entries 0 and 1. The naive bank fails the case at its first own-grant wakeup of a
+late producer (``check-bench-naive-1000``, which passes only on a reported vector mismatch and
+BENCH FAIL, and was seen to fail with a case that does not reach the mask). With the case, the
+bank's level caught 28 of 30 mutants and 20 of 20 (two others proved equivalent), the three
+producer-mask survivors among them, and the top's level 30 of 30 and 20 of 20, coverage 99.35% of
+lines and 99.17% of branches as in release 1.3 (sign-off runs with ``--only
+design,bench,coverage,mutants`` in a working build; runs record Speed grade 1000 MHz, section
+Release 1.3.2, gives the record run's).
+
+Two survivors of the bank stay, both in an entry's reset, as in the ``m1`` bank: bit 10 of entry 6's
+source tag reset value inverted, and entry 19's port bit without its reset. Neither value can reach
+a port. The interface specification, section Resets, gives registers qualified by a valid bit,
+tags among them, no reset because no output shows them while invalid, and section Bank partition
+(Entry write) has the write load the tags and the bound port together with the valid bit, which
+gates every use of them. No input sequence reaches them, so no test is added for them.
 
 Not run
 -------

@@ -1,5 +1,5 @@
-Speed grade 1000 MHz (release 1.3)
-==================================
+Speed grade 1000 MHz (releases 1.3 to 1.3.2)
+============================================
 
 Release 1.3 adds the 1000 MHz grade of the block, revision ``m1`` at 1.0 GHz at SS, in the 900 MHz
 block's slot. The plan is in the Lunenburg-ISQ design plan, section Speed grade 1000 MHz, and its
@@ -368,3 +368,147 @@ its record check among them. Every own check passed:
    PASS FF skew_spread_ps 39.0 (<= 100)
    PASS FF skew_pair_register_ps 61.8 (<= 100)
    flat timing PASS
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 closes the grade's two open rows at their cause, takes the clock ECO's offsets from
+the build itself, and records a trial of the grade's bank without the producer mask.
+
+The added test
+~~~~~~~~~~~~~~
+
+The bank's three producer-mask survivors of release 1.3 sat in cases that the locked bench rarely
+drives. The grade's levels now add the vector case ``mask`` (verification plan, section Speed
+grade 1000 MHz), written by the locked generator with ``eco/g1000/bench.patch``, which only adds
+to it, and replayed after ``banks`` and ``disable`` in one of the bench's twelve runs. Entry
+numbers follow the model's lowest-free-entry rule, and each round checks the entries it planned.
+The first fixed layouts of the column rounds missed the younger-slot survivor, a single bit
+(consumer entry 5, source 1, producer in entry 1), so a planner now runs rounds until every
+reachable pair of entries, source and slot has been met in every bank. The run with ``mask``
+takes 5.0 s of simulation (1.4 s before) and the bench 16.7 s against the 40 s limit.
+
+On the release 1.3.1 design and draw, ``signoff run --only design,bench,coverage,mutants`` in a
+working build gave:
+
+==================  ============================  ============================
+level               release 1.3 (locked bench)    with ``mask``
+==================  ============================  ============================
+``isq_bank_1000``   25 of 30, 20 of 20            28 of 30, 20 of 20
+``isq_top_1000``    29 of 30, 20 of 20            30 of 30, 20 of 20
+==================  ============================  ============================
+
+The three mask survivors are caught in the ``banks,disable,mask`` run: bit 6 of entry 19's c-2
+term, entry 9's source-0 column load from the younger slot, and entry 5's source-1 one. The two
+left are in an entry's reset, and the interface specification leaves both values unseen at every
+port (verification plan, section Speed grade 1000 MHz). Coverage at the top stays at 99.35% of
+lines and 99.17% of branches. The naive bank fails the case at cycle 12,338 (``VECTOR MISMATCH
+cycle 12338 iss_valid[0] expected 1 got 0``, ``make check-bench-naive-1000``).
+
+Clock ECO on measured offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.3.1 took the steer's register offset as -15 ps from run 41's flat timing.
+It now measures each partition instance's offsets at run time, in a laypnr session of its own
+started from the ECO, from the partition's finished netlist and SS parasitics of the same build:
+the earliest early and the latest late register clock after the clock port, with the pin's routed
+slew at the port and without the constraints' driving cell. The driving cell would add the drive
+of a BUFx2 into the partition's clock net (9 ps in the steer). A partition's register clock is the
+middle of its earliest and latest register clock in the top. Run 45 is the ECO in a scratch copy
+of run 43's routed top (8_vt), once with LVT buffers, as the top's other clock buffers, and once
+with the SLVT set of release 1.3.1:
+
+===========  =========  ===========  =====================  =====================
+partition    pin slew   offsets      LVT form               SLVT form
+===========  =========  ===========  =====================  =====================
+u_steer      65.1 ps    126.9 to     BUFx4f LVT ahead       BUFx3 SLVT ahead
+                        181.5 ps     (34.6 ps, gap 22.6)    (30.3 ps, gap 22.6)
+u_bank0      16.0 ps    145.0 to     none                   none
+                        193.4 ps
+u_bank1      16.4 ps    145.1 to     none                   none
+                        193.5 ps
+u_bank2      16.1 ps    145.0 to     balance buffer out,    balance buffer out,
+                        193.4 ps     BUFx4f LVT in          BUFx3 SLVT in
+                                     (21.5 ps, gap 15.2)    (19.0 ps, gap 15.2)
+u_bank3      18.6 ps    145.7 to     none                   none
+                        194.1 ps
+===========  =========  ===========  =====================  =====================
+
+The measured offsets agree with run 41's flat figures (144.6 to 193.3 ps in a bank, 126.2 to
+181.4 ps in the steer) to within 1 ps. The ECO's own pair figure, latest late less earliest early
+register clock of the partitions, was 110.2 ps before and 83.8 ps after with LVT buffers and
+84.5 ps with SLVT ones (flat: 110.8, 84.6 and 85.4 ps).
+Flat timing of the strip, on run 43's partitions:
+
+======================  ==========  ==========  ==========
+figure                  before      LVT form    SLVT form
+======================  ==========  ==========  ==========
+setup at SS             +8.5 ps     +9.9 ps     +9.9 ps
+hold at SS              +32.9 ps    +32.9 ps    +32.9 ps
+hold at FF              +12.2 ps    +12.2 ps    +12.2 ps
+spread at SS            64.9 ps     37.4 ps     37.8 ps
+spread at FF            45.6 ps     39.0 ps     39.0 ps
+register pair at SS     110.8 ps    84.6 ps     85.4 ps
+register pair at FF     71.3 ps     61.8 ps     61.8 ps
+======================  ==========  ==========  ==========
+
+The LVT form is as good at FF and 0.8 ps better at SS, so the ECO takes LVT buffers. The ECO
+balances at SS only, so no FF offset is used; the FF figures come from flat timing. The offsets
+follow a partition's tree: the 900 MHz final bank measures 139.8 to 179.8 ps at a 16 ps pin slew,
+against the grade bank's 145.0 to 193.4 ps, and the middle moves by 9.4 ps. The tree stage was not
+tried as the balance itself: it balances on placement estimates, which routing moved by up to
+15 ps, and it is shared by the nine released levels, whose layouts stay as released.
+
+Trial: the grade's bank without the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 46 is the ``m1`` bank without the producer mask on the grade's bank outline, pins, budgets and
+repair settings (``make G_PATCHES=eco/g1000/constraints.patch G_DIR=build/g1000_nomask
+G_DROP_FILES=%/isq_bank_producer.sv flow-isq_bank-1000``, with ``FLOW_TRIAL`` set so that a miss
+would not stop it), once, through detailed route, the threshold stage and the views. Its power
+comes from ``signoff run --only power`` with its own ``--out``, on a configuration that names the
+trial's files. Beside it, the grade's bank of run 41 (flow figures from the threshold stage of the
+same build, power from its sign-off):
+
+=====================  ====================  ====================
+figure                 grade bank, mask      trial, no mask
+=====================  ====================  ====================
+setup at SS, routed    +9.3 ps               +30.0 ps (+32.5
+                                             before the threshold
+                                             stage)
+setup at FF            +151.0 ps             +140.1 ps
+hold at SS             +38.8 ps              +30.2 ps
+hold at FF             +12.2 ps              +11.7 ps
+synthesis cells        27,123                18,768
+placed cells           34,535                23,646
+cell area              4,952.4 um2           3,305.5 um2
+utilization            78.6%                 52.4%
+SLVT                   22.6%                 9.8%
+power, workload, TT    11.29 mW              8.00 mW
+router violations      0                     0
+=====================  ====================  ====================
+
+The worst path of each class, routed and extracted at SS (``flow/g1000/path_dump.tcl`` on the
+threshold stage of each):
+
+======================  ==========  ==========  =======================================
+class                   mask        no mask     trial's worst path
+======================  ==========  ==========  =======================================
+loop                    +22.2 ps    +45.8 ps    a load mask to another entry's load
+                                                mask, 19 cells
+loop from the cancel    +36.3 ps    +47.7 ps    registered cancel to a load mask
+load-tag match          +17.3 ps    +30.0 ps    ``cpl_tag`` to a ready flop, 12 cells
+dispatch bus            +9.3 ps     +30.0 ps    ``alloc_valid`` to a load mask, 21 cells
+cross-bank wakeup in    +17.0 ps    +30.1 ps    ``wake_tag`` to a ready flop
+grant out               +48.8 ps    +57.4 ps    a load mask to ``gnt_shadow``
+issue staging           +38.6 ps    +36.8 ps    ``free_count`` register to its port
+======================  ==========  ==========  =======================================
+
+The port classes stop at +30 ps because the threshold stage gives SLVT back down to its 10 ps
+margin and 20 ps port guard. On the budgets that step 4 moved, the ``m1`` bank meets 1.0 ns with
+more slack than the mask's bank in every class but issue staging, at two thirds of its cell area
+and 71% of its power. The trial was not signed off (no bench, mutants, DRC or IR were run on it),
+and its views were not tried in the grade's top, whose pins and budgets it keeps. It needs nothing
+to close; a next plan could drop the mask, which release 1.3 added on the trial of the 900 MHz
+budgets (load tags -20.4 ps there), and would then want the top's flat timing with this bank and
+the bank comparison's cases kept as the bench's. The release keeps the mask.

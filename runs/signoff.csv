@@ -92,7 +92,7 @@ isq_top,synth_cells,3210
 isq_top,timed_endpoints,11190
 isq_top,wire_length_um,282881
 isq_top_1000,bench_uops_per_cycle,4
-isq_top_1000,cell_area_um2,918.409
+isq_top_1000,cell_area_um2,918.467
 isq_top_1000,core_area_um2,44823.9
 isq_top_1000,die_area_um2,46075.1
 isq_top_1000,excepted_endpoints,300
@@ -100,11 +100,11 @@ isq_top_1000,exceptions,14
 isq_top_1000,hold_slack_ns,0.014663
 isq_top_1000,max_delays_ns,1
 isq_top_1000,period_ns,1
-isq_top_1000,power_mw,81.2901
-isq_top_1000,setup_slack_ns,0.014397
+isq_top_1000,power_mw,81.2906
+isq_top_1000,setup_slack_ns,0.010003
 isq_top_1000,synth_cells,3219
 isq_top_1000,timed_endpoints,11484
-isq_top_1000,wire_length_um,268345
+isq_top_1000,wire_length_um,268346
 isq_top_final,bench_uops_per_cycle,4
 isq_top_final,cell_area_um2,932.785
 isq_top_final,core_area_um2,44823.9

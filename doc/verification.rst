@@ -499,8 +499,8 @@ BENCH FAIL, and was seen to fail with a case that does not reach the mask). With
 bank's level caught 28 of 30 mutants and 20 of 20 (two others proved equivalent), the three
 producer-mask survivors among them, and the top's level 30 of 30 and 20 of 20, coverage 99.35% of
 lines and 99.17% of branches as in release 1.3 (sign-off runs with ``--only
-design,bench,coverage,mutants`` in a working build; runs record Speed grade 1000 MHz, section
-Release 1.3.2, gives the record run's).
+design,bench,coverage,mutants`` in a working build, and the same in the record run of release
+1.3.2, run 47).
 
 Two survivors of the bank stay, both in an entry's reset, as in the ``m1`` bank: bit 10 of entry 6's
 source tag reset value inverted, and entry 19's port bit without its reset. Neither value can reach

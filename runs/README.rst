@@ -104,7 +104,19 @@ the cause and the fix.
 43 release 1.3.1 record, grade top    isq_top    sign-off        +14.4     0         +14.7
 44 release run of 08b8790, grade      isq_top    sign-off        +14.4     0         +14.7                Speed grade 1000 MHz
 44 release run of 08b8790, others     nine       sign-off        as 42
+45 clock ECO on measured offsets      isq_top    ECO             +29.6     0         +38.2           0    Speed grade 1000 MHz
+46 grade bank without the mask        isq_bank   threshold       +30.0     0         +11.7      3    0    Speed grade 1000 MHz
+47 release 1.3.2 record, grade        isq_bank   sign-off        +10.9     0         +10.8                Speed grade 1000 MHz
+47                                    isq_steer  sign-off        +17.4     0         +13.2
+47                                    isq_top    sign-off        +10.0     0         +14.7
+47 release 1.3.2 record, 900 MHz      all seven  sign-off        as 30                                    Speed grade 1000 MHz
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
+
+Rows 45 to 48 are release 1.3.2's (runs record Speed grade 1000 MHz, section Release 1.3.2). Run 45
+is the clock ECO in a scratch copy of run 43's routed top, with LVT buffers (its hold is at SS
+alone), run 46 the trial of the grade's bank without the producer mask in a build folder of its
+own, and run 47 the record run of release 1.3.2, every level rebuilt from a clean checkout and an
+empty build.
 
 Rows 32 to 41 are release 1.3's (runs record Speed grade 1000 MHz), runs 32 to 40 the grade's
 levels to the stage named in the working build, and run 41 the record run of release 1.3. Its

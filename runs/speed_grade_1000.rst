@@ -241,8 +241,8 @@ and 38 as at 900 MHz, with the farthest core point 19.8, 19.4 and 21.7 um from a
    :width: 120px
    :alt: the grade's routed top, steer at the north, banks 0 to 3 below on their 900 MHz centres
 
-The picture is ``make picture-isq_top-1000`` on run 43's build, after the clock ECO below (run
-41's top differs from it in three clock buffers).
+The picture is ``flow/picture.tcl`` on run 47's grade top, after the clock ECO of release 1.3.2
+(run 41's top differs from it in three clock buffers).
 
 Every grade level meets the grade's 1.000 ns at sign-off. No shorter period was run; by its
 setup slack at SS alone a level would close at about 0.989 ns (bank), 0.983 ns (steer) and
@@ -512,3 +512,38 @@ and its views were not tried in the grade's top, whose pins and budgets it keeps
 to close; a next plan could drop the mask, which release 1.3 added on the trial of the 900 MHz
 budgets (load tags -20.4 ps there), and would then want the top's flat timing with this bank and
 the bank comparison's cases kept as the bench's. The release keeps the mask.
+
+Record and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 47 is ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``167f3f2`` and an
+empty build (115 minutes): every level rebuilt from synthesis, the ten levels at SIGNOFF PASS and
+every own check passed. The nine levels other than the grade's top repeat their release 1.3
+figures exactly. The grade top's clock ECO measured the offsets of run 45 and made the same
+change (bank 2's balance buffer out, BUFx4f LVT ahead of the steer and bank 2, register clocks
+37.4 to 13.7 ps apart). Its sign-off gives setup +10.0 ps at SS, from the steer's ``alloc_uop``
+to bank 3's, whose launch the LVT buffer ahead of the steer makes 4.3 ps later than the SLVT one
+did (+14.4 ps in release 1.3.1), hold +14.7 ps at FF and 81.29 mW. The top's SLVT share is 1.9%
+(2.0% with the SLVT buffers), the strip's 21.0% of 186,756 cells.
+
+.. code-block:: text
+
+   SIGNOFF PASS isq_bank_1000: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS isq_steer_1000: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS isq_top_1000: 30 passed; not applicable: antenna, rebuilt, faults, record
+   isq_bank_1000 mutants: all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   isq_bank_1000 mutants: control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   isq_top_1000 mutants: all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   isq_top_1000 setup/func/SS 0.010003 ns (at least 0), u_steer/alloc_uop[321] to u_bank3/alloc_uop[321]
+
+   PASS SS setup_wns_ps 9.9 (>= 0)
+   PASS SS hold_wns_ps 32.9 (>= 0)
+   PASS SS skew_spread_ps 37.4 (<= 100)
+   PASS SS skew_pair_register_ps 84.6 (<= 100)
+   PASS FF hold_wns_ps 12.2 (>= 0)
+   PASS FF skew_spread_ps 39.0 (<= 100)
+   PASS FF skew_pair_register_ps 61.8 (<= 100)
+   flat timing PASS
+
+The grade's picture in section Sign-off is from run 47's build. Commit ``306ff14`` adds
+the recorded figures (``runs/signoff.csv``) and is release 1.3.2.

@@ -110,13 +110,17 @@ the cause and the fix.
 47                                    isq_steer  sign-off        +17.4     0         +13.2
 47                                    isq_top    sign-off        +10.0     0         +14.7
 47 release 1.3.2 record, 900 MHz      all seven  sign-off        as 30                                    Speed grade 1000 MHz
+48 release run of 306ff14, grade      isq_bank   sign-off        +10.9     0         +10.8                Speed grade 1000 MHz
+48                                    isq_steer  sign-off        +17.4     0         +13.2
+48                                    isq_top    sign-off        +10.0     0         +14.7
+48 release run of 306ff14, 900 MHz    all seven  sign-off        as 30
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 45 to 48 are release 1.3.2's (runs record Speed grade 1000 MHz, section Release 1.3.2). Run 45
 is the clock ECO in a scratch copy of run 43's routed top, with LVT buffers (its hold is at SS
 alone), run 46 the trial of the grade's bank without the producer mask in a build folder of its
 own, and run 47 the record run of release 1.3.2, every level rebuilt from a clean checkout and an
-empty build.
+empty build. Run 48 is its release run on ``306ff14`` in the same checkout and build.
 
 Rows 32 to 41 are release 1.3's (runs record Speed grade 1000 MHz), runs 32 to 40 the grade's
 levels to the stage named in the working build, and run 41 the record run of release 1.3. Its

@@ -8,6 +8,8 @@ and times are given where the run kept them.
 =======  ===========  ==============================  ====================================
 release  commit       record run                      release run
 =======  ===========  ==============================  ====================================
+1.3.2    ``306ff14``  run 47, 115 minutes, every      run 48, 102 minutes   
+                      level from an empty build
 1.3.1    ``08b8790``  run 43, the grade top alone     run 44, 89 minutes, the grade top by
                                                       hand 10 minutes
 1.3      ``fd33bc1``  run 41, 121 minutes             run 42, 87 minutes, the grade top by
@@ -16,6 +18,28 @@ release  commit       record run                      release run
 1.1      ``3cba664``  run 18                          on run 18's build
 1.0.1    ``66e77bf``  run 13                          on run 13's build
 =======  ===========  ==============================  ====================================
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is commit ``306ff14``. It signs off the 1000 MHz grade at every level. The grade's
+levels add the vector case ``mask`` to the locked bench (``eco/g1000/bench.patch``, additions
+only, held so by ``check-bench-patch-1000``), and the bank's mutants come to 28 of 30 with the
+three producer-mask survivors caught, so ``signoff/pending`` is empty. The grade top's clock ECO
+measures the partitions' register offsets in the same build and adds LVT buffers (runs record
+Speed grade 1000 MHz, section Release 1.3.2). The 900 MHz levels, the grade's RTL, floorplans and
+limits are unchanged.
+
+Run 47 is ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``167f3f2`` and
+an empty build (115 minutes): all ten levels at SIGNOFF PASS and every own check passed, with the
+figures of release 1.3 but the grade top's (setup +10.0 ps at SS, hold +14.7 ps, 81.29 mW; flat
+register pair 84.6 ps at SS and 61.8 ps at FF). Commit ``306ff14`` adds its figures
+(``runs/signoff.csv``).
+
+Run 48 is the release run, ``make -k -j2 signoff SIGNOFF_FLAGS=--release`` on ``306ff14`` in
+the same checkout and build (102 minutes, no layout rebuilt): all ten levels at SIGNOFF PASS
+under the release bars, every record check passed, and every own check of both revisions, of m1
+and of the grade passed. ``make handoff`` wrote every level's views from that build.
 
 Release 1.3.1
 -------------

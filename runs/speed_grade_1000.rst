@@ -547,3 +547,22 @@ did (+14.4 ps in release 1.3.1), hold +14.7 ps at FF and 81.29 mW. The top's SLV
 
 The grade's picture in section Sign-off is from run 47's build. Commit ``306ff14`` adds
 the recorded figures (``runs/signoff.csv``) and is release 1.3.2.
+
+Run 48 is the release run on ``306ff14``, ``make -k -j2 signoff SIGNOFF_FLAGS=--release`` in the
+checkout and build of run 47 (102 minutes, no layout rebuilt). Every level is at SIGNOFF PASS
+under the release bars with run 47's figures, the record check included, and every own check of
+both revisions, of m1 and of the grade passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS isq_bank_1000: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS isq_steer_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS isq_top_1000: 31 passed; not applicable: antenna, rebuilt, faults
+   bench patch PASS: 1 files, additions only
+   BENCH FAIL after 2 s, 20 mismatches printed
+   PASS SS skew_pair_register_ps 84.6 (<= 100)
+   PASS FF skew_pair_register_ps 61.8 (<= 100)
+
+The ``BENCH FAIL`` line is ``check-bench-naive-1000``'s naive bank, which must fail. ``make
+handoff`` wrote every level's views from that build, the grade top's after its clock ECO with
+the LVT buffers.

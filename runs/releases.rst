@@ -8,7 +8,7 @@ and times are given where the run kept them.
 =======  ===========  ==============================  ====================================
 release  commit       record run                      release run
 =======  ===========  ==============================  ====================================
-1.3.2    ``306ff14``  run 47, 115 minutes, every      run 48, 102 minutes   
+1.3.2    ``306ff14``  run 47, 115 minutes, every      run 48, 102 minutes
                       level from an empty build
 1.3.1    ``08b8790``  run 43, the grade top alone     run 44, 89 minutes, the grade top by
                                                       hand 10 minutes

@@ -288,7 +288,10 @@ the unmapped addresses are answered by the ``cfg_clk`` side alone, so STATUS sta
 a core reset, and software that must not wait reads it first.
 
 The core-side read-data hold register has no reset and changes only on a new read, so a core reset
-during a read cannot tear the data that the ``cfg_clk`` side captures.
+during a read cannot tear the data that the ``cfg_clk`` side captures. The core's acknowledge is
+kept through a core reset for as long as its request is held. Cleared by the reset, an
+acknowledge shorter than a ``cfg_clk`` period could be missed by the ``cfg_clk`` side, whose
+request, still held, would then be performed a second time after the reset.
 
 Wrappers
 ~~~~~~~~
@@ -691,8 +694,8 @@ The register port's ``cfg_clk`` logic is placed in the east channel beside the c
 near the middle of the strip, not in the south channel with the port's pins, so its cluster stands
 there. Its wire to the cancel gate at the west pin runs about 140 um.
 
-The change ``m1`` (speculation off, see the interface specification, section Revision m1) is a
-patch on the final sources in ``eco/m1``. Its layout starts from the final top's finished
+The change ``m1`` (speculation off, see the interface specification, section Revision m1) is made
+by the patches on the final sources in ``eco/m1``. Its layout starts from the final top's finished
 database. A scripted stage (``flow/eco/m1_eco.tcl``) names each new function, its spare kind and
 its inputs, takes the nearest free spare of that kind to the register-port or cancel cluster (the
 flops only from the cluster itself), connects them, moves the cancel's loads behind the gate,

@@ -53,14 +53,15 @@ module isq_regport_core (
   );
 
   // HANDSHAKE
-  // An access is performed once per rising request and never in reset. A core reset
-  // clears access_ack, so a request still held by the cfg_clk side is performed again
-  // after the reset.
+  // An access is performed once per rising request and never in reset. A core reset keeps an
+  // acknowledge for as long as its request is held. Cleared at once, it could fall before a
+  // cfg_clk edge had sampled it, and the request, still held, would be performed again after
+  // the reset.
   assign perform = rst_n & request & ~access_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_ack <= 1'b0;
+      access_ack <= access_ack & request;
     end else begin
       access_ack <= request;
     end

@@ -134,6 +134,7 @@ dict set signals cancel_port $cancel_port
 dict set signals ack_n [pin_net [find_inst {^u_regport_cfg\.reg_ack\$}] QN]
 dict set signals access_req_n [pin_net [find_inst {^u_regport_cfg\.access_req\$}] QN]
 dict set signals cfg_reset [nearest_copy [pin_net [find_inst {^u_cfg_rst_sync\.sync_stage2_q\$}] QN] $port_x $port_y]
+dict set signals core_in_reset [nearest_copy [pin_net [find_inst {^u_regport_cfg\.u_status_sync\.sync_stage2_q\$}] QN] $port_x $port_y]
 dict set signals rdata0_next_old [pin_net $rdata0_flop D]
 
 set used {}
@@ -167,7 +168,8 @@ proc take_spare {kind tag} {
 # CONNECTIONS
 # function, kind, inputs (pin signal), cluster. Each function drives a new net of its name.
 # MODE[0] is written by a local access to 0x06 as the cfg_clk side acknowledges it, and read
-# back through the read-data register's bit 0, whose old next value is 0 on such an access.
+# back through the read-data register's bit 0, whose old next value is 0 on such an access. A
+# reset of the cfg_clk side clears it only while the status synchronizer shows the core in reset.
 set logic {
     addr_high_zero     nor  {A addr_543_any B addr0}                             regport
     addr_21_one        and  {A addr2 B addr1}                                    regport
@@ -179,7 +181,7 @@ set logic {
     mode_write_n       nand {A mode_access B we}                                 regport
     mode_write         inv  {A mode_write_n}                                     regport
     wdata0_n           inv  {A wdata0}                                           regport
-    mode_keep_n        or   {A cfg_reset B spec_off_n}                           regport
+    mode_keep_n        ao   {A1 cfg_reset A2 core_in_reset B1 spec_off_n B2 spec_off_n} regport
     spec_off_next      oai  {A1 mode_write_n A2 wdata0_n B1 mode_write B2 mode_keep_n} regport
     mode_read          oai  {A1 we A2 spec_off_n B1 we B2 spec_off_n}            regport
     rdata0_next        ao   {A1 mode_access A2 mode_read B1 rdata0_next_old B2 rdata0_next_old} regport

@@ -21,6 +21,41 @@ lassign $routing_layers bottom top
 set violations_file $build_dir/8_drt_violations.rpt
 detailed_route -output_drc $violations_file -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
+# RIP-UP AND REROUTE
+# The grade's top can leave a few dozen shorts where wires drop from M7 into the narrow channels
+# at a bank's edge, on M6 inside the bank's blockage, and the router's own rounds stall there.
+# The nets named in the violations lose their wires and get new global and detailed routes
+# around the rest, which stays as routed.
+proc violating_nets {file} {
+    set names {}
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+            lappend names $name
+        }
+        close $channel
+    }
+    lsort -unique $names
+}
+
+set reroute_rounds 3
+for {set round 1} {$round <= $reroute_rounds} {incr round} {
+    set names [violating_nets $violations_file]
+    if {[llength $names] == 0} {
+        break
+    }
+    puts "reroute round $round: [llength $names] nets in violations"
+    global_route -start_incremental
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $violations_file -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+
 # ANTENNAS
 # The router cures the violations that it finds. Any left over stop the flow, since the platform
 # has no diode cell to repair them with. ASAP7's technology LEF has no antenna rules.

@@ -44,11 +44,7 @@ Rename
 * Bit 27 of a micro-op marks a single-cycle producer, whose dependents wake on its grant. Every
   other producer must be woken by a load tag or a completion tag from the environment.
 * An issue-port field of 00 is taken as 11 (either port).
-* Tags are reused under the rule of the interface specification (section Wakeup inputs). Rename
-  must not give a destination tag to a new micro-op until every wakeup of the tag's previous
-  producer has been sent at least two cycles earlier, and must never give one tag to two micro-ops
-  in flight. Where the rule is broken, the outcomes are the ones listed under Collisions in the
-  same specification.
+* Rename reuses tags under the rules of the interface specification, section Wakeup inputs.
 
 Load-store unit
 ---------------
@@ -189,7 +185,8 @@ Revision m1
 Revision m1 is the final revision with the register MODE (address 0x06) added. Its bit 0,
 ``SPEC_OFF``, lets the chip run the block with or without speculative load wakeup, to match the
 load-store unit. Pins, pin order, outline and the port budgets are those of the final revision.
-MODE lives on the ``cfg_clk`` side and is cleared only by ``cfg_rst_n``, so a core reset keeps it.
+MODE lives on the ``cfg_clk`` side. A core reset alone keeps it, and so does a register-port reset
+alone. Only a reset of both domains clears it.
 
 Load-store unit mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -222,11 +219,11 @@ We set the mode while the core is held in reset:
 5. Put the load-store unit into the matching mode, then release ``rst_n``.
 
 The synchronized bit reaches the cancel gate within three ``clk`` edges of the write's acknowledge,
-long before the core leaves reset. A core reset alone later needs no new MODE write, while CTRL
-returns to its reset value as in the final revision. A register-port reset alone clears MODE, and the
-block reads ``ld_cancel`` again a few ``clk`` cycles later. With the unit in replay mode, hold
-``rst_n`` low across a register-port reset and repeat steps 3 to 5. The mode is changed the same
-way, with the core in reset.
+long before the core leaves reset. A reset of either domain alone later needs no new MODE write,
+and the core runs on in its mode. CTRL returns to its reset value after a core reset, as in the
+final revision. Steps 1 and 2 clear MODE before step 3 writes it, since ``rst_n`` is low while the
+register port leaves reset (interface specification, section Revision m1, Resets). The mode is changed the same way,
+with the core in reset.
 
 Speed grade 1000 MHz
 --------------------

@@ -88,9 +88,12 @@ single-cycle and a load tag for loads. Wakeups may name any tag at any time. A w
 nobody waits for has no effect beyond the scoreboard.
 
 Rename must not give a destination tag to a new micro-op until every wakeup of the tag's previous
-producer has been sent at least two cycles earlier, and never gives one tag to two micro-ops in
-flight. These are the usual rules of a physical register file. Where they are broken, the outcomes
-are the ones stated under Collisions.
+producer has been sent at least two cycles earlier, never gives one tag to two micro-ops in flight,
+nor gives a tag to a new micro-op while a micro-op that reads its previous value has not yet issued.
+These are the usual rules of a physical register file. The last one matters because a micro-op in
+the waiting buffer finds its sources in the scoreboard when it reaches the head, so a new producer
+of the tag in the meantime clears the bit of a source that was already woken. Where they are broken,
+the outcomes are the ones stated under Collisions.
 
 Issue
 ~~~~~
@@ -164,11 +167,11 @@ the start of the cycle, so a read in cycle t reflects the wakeup tags of cycles 
 Producer-bank table
 ~~~~~~~~~~~~~~~~~~~
 
-For each tag, the table gives the bank of the last micro-op with that destination that steering
-placed in a bank. Reset clears every entry to bank 0. The value that steering uses for a source is
-the bank of the most recent placement of its tag, counting every placement up to and including the
-older micro-ops placed ahead of it in the same cycle. Micro-ops sent to the waiting buffer do not
-write the table until they are released and placed.
+For each tag, the table gives the bank of the last micro-op with that valid destination that
+steering placed in a bank. Reset clears every entry to bank 0. The value that steering uses for a
+source is the bank of the most recent placement of its tag, counting every placement up to and
+including the older micro-ops placed ahead of it in the same cycle. Micro-ops sent to the waiting
+buffer do not write the table until they are released and placed.
 
 Steering (stage 2)
 ~~~~~~~~~~~~~~~~~~
@@ -292,7 +295,10 @@ The register port runs on ``cfg_clk`` with a four-phase request/acknowledge hand
 4. the port lowers ``reg_ack``.
 
 The master holds address, write flag and data until ``reg_ack`` rises, and starts no new request
-until ``reg_ack`` has fallen. ``reg_rdata`` is valid while ``reg_ack`` is 1.
+until ``reg_ack`` has fallen. ``reg_rdata`` is valid while ``reg_ack`` is 1. A register answered by
+the ``cfg_clk`` side raises ``reg_ack`` at the first ``cfg_clk`` edge that samples ``reg_req`` at 1.
+A core-side access with the core out of reset raises it within six ``cfg_clk`` cycles of that
+edge.
 
 Registers
 ~~~~~~~~~
@@ -311,20 +317,27 @@ address  name        access  side    bits
 
 Bits not listed read 0. A write to a read-only register is acknowledged and changes nothing. An
 address not listed reads 0 and ignores writes, and is answered by the ``cfg_clk`` side alone.
-Counters and CTRL are reset by the core reset. Steering mode 1 sends every micro-op to the
-available bank with the most free entries. A bank that is disabled takes no new micro-op and still
-issues the ones that it holds. A CTRL write whose bank enable field has exactly one bit set leaves
-that field as it was, and its steering mode bit still takes effect. One bank takes at most two
-micro-ops a cycle, so it could never place a group with three or four micro-ops for the banks. A
-mask of 0 or of two or more banks is written as given. With every bank disabled, dispatch stops at
-the first group that has a micro-op for a bank, and releases stop, until a write enables two or
-more banks. Steering reads CTRL through a register of its own, so a write takes effect in
-steering one ``clk`` cycle after the core-side CTRL register takes it, well before ``reg_ack``
-rises.
+Counters and CTRL are reset by the core reset. Steering mode 1 drops the producer-bank rule of
+Steering, so every micro-op that is not written to the waiting buffer goes to the available bank
+with the most free entries. A bank that is disabled takes no new micro-op and still issues the ones
+that it holds. A CTRL write whose bank enable field has exactly one bit set leaves that field as it
+was, and its steering mode bit still takes effect. One bank takes at most two micro-ops a cycle, so
+it could never place a group with three or four micro-ops for the banks. A mask of 0 or of two or
+more banks is written as given. With every bank disabled, dispatch stops at the first group that has
+a micro-op for a bank, and the waiting buffer releases at most two more micro-ops, into its release
+register, until a write enables two or more banks. Steering reads CTRL through a register of its
+own, so a write takes effect in steering one ``clk`` cycle after the core-side CTRL register takes
+it, well before ``reg_ack`` rises.
 
 A core-side access crosses to the core by a request/acknowledge handshake through two-flop
-synchronizers. A read captures the register into a hold register, which has no reset and changes
-only on a new read, so a core reset during the access cannot tear the data.
+synchronizers. The ``cfg_clk`` side raises its request at the first ``cfg_clk`` edge that samples
+``reg_req`` at 1 while the core is out of reset and the previous acknowledge has fallen. The core
+performs the access in the ``clk`` cycle that starts at the second ``clk`` edge after that
+``cfg_clk`` edge, and a write takes effect at the end of that cycle. A ``clk`` edge that coincides
+with the ``cfg_clk`` edge may count on either side of it. A read takes the whole register, every
+field of OCCUPANCY included, in one ``clk`` cycle between the rise of ``reg_req`` and the rise of
+``reg_ack``. It captures the register into a hold register, which has no reset and changes only on
+a new read, so a core reset during the access cannot tear the data.
 
 Access during reset
 ~~~~~~~~~~~~~~~~~~~
@@ -332,20 +345,26 @@ Access during reset
 While ``cfg_rst_n`` holds the ``cfg_clk`` side in reset, ``reg_ack`` is 0 and no request is
 accepted. STATUS bit 0 is 1 while the top's core logic is in reset (see Resets), delayed by two to
 three ``cfg_clk`` edges through a two-flop synchronizer. A STATUS read returns the level at the
-second ``cfg_clk`` edge before the one at which ``reg_ack`` rises, or the level before it when it
-changed close to that edge. A read in the first cycles of a core reset can therefore still return
-0. The bit is a level and keeps no record, so a core reset that lies between the samples of two
-reads, or entirely inside a ``cfg_clk``-side reset, is never seen. The synchronizer has no reset,
-so STATUS is valid from the first access after a ``cfg_clk``-side reset. While the core is in
-reset, a core-side access waits with ``reg_ack`` at 0 until the core has left reset and the status
-has passed back to the ``cfg_clk`` side. The access is then performed and acknowledged, so no write
-is acknowledged without taking effect. Software that must not wait reads STATUS first.
+second ``cfg_clk`` edge before the one at which ``reg_ack`` rises, or either level when it changed
+less than one ``clk`` cycle before or after that edge. A read in the first cycles of a core reset
+can therefore still return 0. The bit is a level and keeps no record, so a core reset that lies
+between the samples of two reads, or entirely inside a ``cfg_clk``-side reset, is never seen. The
+synchronizer has no reset, so STATUS is valid from the first access after a ``cfg_clk``-side reset.
+While the core is in reset, a core-side access waits with ``reg_ack`` at 0 until the core has left
+reset and the status has passed back to the ``cfg_clk`` side. The access is then performed and
+acknowledged, so no write is acknowledged without taking effect. Software that must not wait reads
+STATUS first.
 
 A core reset during a core-side access lands either before the access reaches the core or after
 it. In the first case the access is performed after the reset, with the register values that the
 reset leaves. In the second the access has been performed and is acknowledged, and the reset then
-clears what it wrote. Which of the two happens is not specified, so software that resets the core
-repeats its configuration writes afterwards.
+clears what it wrote. An access is performed exactly once. It lands after the reset when the core
+logic is in reset (see Resets) in the cycle in which the access would be performed (see
+Registers). The core keeps its acknowledge through a reset for as long as the request is held, so
+an access performed before the reset is always acknowledged, within three ``clk`` cycles and three
+``cfg_clk`` cycles after ``rst_n`` falls, or one ``cfg_clk`` cycle later when its synchronizer
+takes the acknowledge one edge late. Software that resets the core repeats its configuration
+writes afterwards.
 
 The ``cfg_clk`` side enters and leaves reset two ``cfg_clk`` edges after ``cfg_rst_n`` changes, so
 ``reg_ack`` can still rise at those two edges. A ``cfg_clk``-side reset during a core-side access
@@ -376,12 +395,13 @@ rst_n      32 ``clk`` cycles       every core-clock flop: banks and waiting buff
 cfg_rst_n  4 ``cfg_clk`` cycles    the register port: ``reg_ack`` 0, access ended
 =========  ======================  ==========================================================
 
-``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while ``cfg_rst_n`` is low. The core reset's
-minimum covers its synchronizer, the two register stages to the partitions, every pipeline stage,
-and three ``cfg_clk`` cycles, so that a STATUS read can see it while the ``cfg_clk`` side is out of
-reset. When the first synchronizer stage samples a new level of ``rst_n`` at edge e, the top's core
-logic sees it after edge e+2 and the partitions after edge e+3. ``disp_ready`` is 0 from edge e+3 on, so no group is transferred
-in a cycle in which the steer partition is in reset. After reset, ``disp_ready`` is 1
+``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while ``cfg_rst_n`` is low. ``cfg_clk`` may
+stop between register accesses while ``cfg_rst_n`` is high. The core reset's minimum covers its
+synchronizer, the two register stages to the partitions, every pipeline stage, and three ``cfg_clk``
+cycles, so that a STATUS read can see it while the ``cfg_clk`` side is out of reset. When the first
+synchronizer stage samples a new level of ``rst_n`` at edge e, the top's core logic sees it after
+edge e+2 and the partitions after edge e+3. ``disp_ready`` is 0 from edge e+3 on, so no group is
+transferred in a cycle in which the steer partition is in reset. After reset, ``disp_ready`` is 1
 from edge e+4 on, where e is the edge at which the first stage samples ``rst_n`` high. A reset of
 one domain leaves the other domain running as before.
 
@@ -402,7 +422,10 @@ two grants with one tag                                 each wakes every match
 register access during core reset                       waits for the end of the reset
 register access during ``cfg_clk`` reset                no acknowledge
 a bank disabled while it holds entries                  it drains them and takes no new ones
-every bank disabled                                     dispatch and releases stop
+every bank disabled                                     dispatch stops, and the waiting buffer
+                                                        releases at most two more micro-ops, into
+                                                        its release register, until a write
+                                                        enables two or more banks
 ======================================================  ===============================================
 
 Final revision
@@ -509,8 +532,8 @@ c-1, which cancels load cycle c-3, and the load tags of c-1.
 * **Held ready bits.** Every ready bit held in the steer (stage 2, the release register and the
   head window) keeps its shadow and follows the rules of Load shadows. A source that a
   registered load tag seen in cycle c wakes rests on load cycle c-1. A source cancelled in cycle c
-  is not ready for steering or release in c and is cleared at the end of c, unless a wakeup seen in
-  c matches it.
+  is not ready for steering or release in c and is cleared at the end of c. A wakeup seen in c that
+  matches it makes it ready in c, with that wakeup's shadow.
 * **Scoreboard.** The steer keeps the registered load tags of the last two cycles. At the end of
   cycle c, when the cancel seen in c is 1, it clears the scoreboard bits of the load tags seen in
   c-2, and this clear wins over every set of the same cycle. A scoreboard read in cycle c that
@@ -580,12 +603,14 @@ reset      effect on MODE and the cancel gate
 =========  =======================================================================================
 rst_n      none. MODE and the synchronized bit keep their values during and after the core reset,
            so the first cycle out of reset reads ``ld_cancel`` as before it.
-cfg_rst_n  MODE is cleared when the ``cfg_clk`` side enters reset (see Access during reset), and
-           ``ld_cancel`` acts again from the second or third ``clk`` edge after that
-           ``cfg_clk`` edge.
+cfg_rst_n  MODE is cleared at a ``cfg_clk`` edge at which the ``cfg_clk`` side is in reset (see
+           Access during reset) and STATUS shows the core in reset. A reset of the ``cfg_clk``
+           side alone leaves MODE and the cancel gate as they were, so the core runs on.
 =========  =======================================================================================
 
-After both resets MODE is 0 and the block behaves as the final revision. While the ``cfg_clk``
+After both resets MODE is 0 and the block behaves as the final revision, provided that ``rst_n``
+is low from at least three ``cfg_clk`` cycles before ``cfg_rst_n`` rises until after it rises, as
+in the integration notes' reset sequence. While the ``cfg_clk``
 side is in reset, an access to MODE gets no acknowledge, as for every other register.
 
 Partition ports

@@ -136,6 +136,25 @@ check-wbuf-naive:
 vectors:
 	python3 model/gen_vectors.py --out tests/cases
 
+# BASE TESTBENCH
+# The base revision's testbench is the locked one with the patches in eco/regport, which every
+# revision's testbench also takes after its own patches.
+BASE_DIR         := build/base
+BASE_SRC         := $(BASE_DIR)/src
+REGPORT_PATCHES  := $(sort $(wildcard eco/regport/*.patch))
+
+$(BASE_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(REGPORT_PATCHES) $(shell find tb -type f | sort),base testbench)
+
+$(BASE_SRC)/applied: $(BASE_SRC)/inputs.sha
+	@echo base testbench from $(REGPORT_PATCHES)
+	@rm -rf $(BASE_SRC)/tb && cp -r tb $(BASE_SRC)/
+	@for patch in $(REGPORT_PATCHES); do patch -s -p1 -d $(BASE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+.PHONY: base-src
+base-src: $(BASE_SRC)/applied
+
 # FLAT TIMING
 # The three levels' final netlists and parasitics timed as one design, one corner a run. The
 # corners run one after the other, since they share the constraints log.
@@ -287,11 +306,11 @@ EARLY_NEEDS_isq_bank  = place-isq_bank
 
 define signoff_rules
 .PHONY: signoff-$(1) bench-$(1) early-$(1)
-signoff-$(1): flow-$(1) $(if $(filter isq_top,$(1)),$(foreach level,$(PARTITIONS),signoff-$(level)))
+signoff-$(1): flow-$(1) $(if $(filter isq_top,$(1)),base-src $(foreach level,$(PARTITIONS),signoff-$(level)))
 	@mkdir -p $(SIGNOFF_OUT)
 	flock $(SIGNOFF_OUT)/.lock signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS)
 
-bench-$(1):
+bench-$(1): $(if $(filter isq_top,$(1)),base-src)
 	signoff run signoff/$(1).toml --only lock,design,bench --out $(BENCH_OUT)/$(1)-bench
 
 early-$(1): synth-$(1) $$(EARLY_NEEDS_$(1))
@@ -307,7 +326,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # stages are the base's own scripts. The final top reads the final partitions' views.
 FINAL_DIR     := build/final
 FINAL_SRC     := $(FINAL_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch)) $(REGPORT_PATCHES)
 ECO_TREES     := rtl model tb tests constraints
 FINAL_TARGETS := isq_bank=53 isq_steer=0 isq_top=0
 
@@ -776,6 +795,29 @@ $(foreach level,$(LEVELS),$(eval $(call g_signoff_rules,$(level))))
 .NOTPARALLEL: signoff-1000
 signoff-1000: $(foreach level,$(LEVELS),signoff-$(level)-1000)
 
+# UNMENDED REGISTER PORT
+# Each revision's bench on its RTL with a register-port mend taken back: the core's acknowledge
+# cleared by a core reset (every revision and the grade), and MODE cleared by a register-port
+# reset alone (m1 and the grade). Only a bench failure with the expected error line counts.
+UNMENDED_DIR       ?= build/bench_unmended
+UNMENDED_HANDSHAKE := performed before the reset but (acknowledged at|CTRL read)
+UNMENDED_MODE      := micro-ops not issued after cfg resets alone in replay-mode traffic with MODE 1
+unmended = BENCH_UNMENDED_DIR=$(UNMENDED_DIR)/$(1) bash tools/bench_unmended.sh
+
+.PHONY: check-unmended-handshake check-unmended-mode
+check-unmended-handshake: base-src final-src m1-src g1000-src
+	$(call unmended,handshake-base) --dut-patch tests/regport/unmended_handshake.patch --test resets --expect '$(UNMENDED_HANDSHAKE)' --rtl rtl $(BASE_SRC)
+	$(call unmended,handshake-final) --dut-patch tests/regport/unmended_handshake.patch --test resets --expect '$(UNMENDED_HANDSHAKE)' $(FINAL_SRC)
+	$(call unmended,handshake-m1) --dut-patch tests/regport/unmended_handshake.patch --test resets --expect '$(UNMENDED_HANDSHAKE)' $(M1_SRC)
+	$(call unmended,handshake-1000) --dut-patch tests/regport/unmended_handshake.patch --test resets --expect '$(UNMENDED_HANDSHAKE)' --period 1.0 $(G_SRC)
+
+check-unmended-mode: m1-src g1000-src
+	$(call unmended,mode-m1) --dut-patch tests/m1/unmended_mode.patch --test mode --expect '$(UNMENDED_MODE)' $(M1_SRC)
+	$(call unmended,mode-1000) --dut-patch tests/m1/unmended_mode.patch --test mode --expect '$(UNMENDED_MODE)' --period 1.0 $(G_SRC)
+	$(call unmended,vectors-m1) --dut-patch tests/m1/unmended_mode.patch --test mode_traffic,mode_reset --expect 'mode_reset\.vec: [0-9]+ mismatches' $(M1_SRC)
+
+REGPORT_CHECKS := check-unmended-handshake check-unmended-mode
+
 # The 900 MHz levels, the base first, and the grade's levels in a lane of their own, so that
 # under make -j2 one lane's layouts are built while the other's sign-off runs. The lock keeps to
 # one sign-off run at a time: the grade's bench builds took 19 and 23 GB side by side. The
@@ -784,7 +826,7 @@ signoff-1000: $(foreach level,$(LEVELS),signoff-$(level)-1000)
 signoff-base: $(foreach level,$(LEVELS),signoff-$(level))
 signoff-900: signoff-base signoff-final
 signoff-lanes: signoff-900 signoff-1000
-own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS) $(G_OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(FINAL_OWN_CHECKS) $(M1_OWN_CHECKS) $(G_OWN_CHECKS) $(REGPORT_CHECKS)
 signoff: signoff-lanes own-checks
 
 # CI
@@ -792,4 +834,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs final m1 g1000)
+	rm -rf $(addprefix build/,$(LEVELS) bench early ci signoff-runs base final m1 g1000)

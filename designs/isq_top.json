@@ -51,10 +51,10 @@
   "bench": {
     "top": "isq_tb",
     "files": [
-      "tb/isq_tb.sv"
+      "build/base/src/tb/isq_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/base/src/tb"
     ],
     "data": [
       "tests/cases"

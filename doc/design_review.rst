@@ -159,8 +159,9 @@ Runs named ``test=...`` are runs of the top-level testbench.
      - A core-side access during a core reset waits without acknowledge until the synchronized
        status shows the core out of reset, and is then performed. STATUS stays readable from the
        ``cfg_clk`` side.
-     - ``test=resets`` (a core reset in each cycle of a transfer, an access in the first cycle
-       after the reset)
+     - ``test=resets`` (a core reset in each cycle of a transfer, a core reset at every ``clk``
+       offset of a CTRL write at five ``cfg_clk`` phases with each point classed by the perform
+       cycle, an access in the first cycle after the reset)
    * - T1
      - The load and completion tags (``ld_*``, ``cpl_*``) enter at mid-height of the strip and
        reach the farthest comparators of bank 3 through about 310 um of wire, which their input
@@ -414,12 +415,14 @@ needs.
        scoreboard bit before software can write CTRL again (20 to 40 core cycles), and the unit
        never sends the tag again, so its dependents wait for ever.
      - serious
-     - The bit is MODE[0] at 0x06 on the ``cfg_clk`` side, reset by ``cfg_rst_n`` alone and
-       answered by the ``cfg_clk`` side while the core is in reset. It reaches the gate through a
-       two-flop synchronizer without reset.
+     - The bit is MODE[0] at 0x06 on the ``cfg_clk`` side, answered by the ``cfg_clk`` side
+       while the core is in reset, and cleared only by a ``cfg_clk``-side reset while STATUS shows
+       the core in reset, so a reset of either domain alone keeps it. It reaches the gate through
+       a two-flop synchronizer without reset.
      - ``test=mode`` (core reset alone with the e+8 and e+10 case, MODE written during a core
-       reset, an access in the first cycle after each reset, ``cfg_rst_n`` alone, the bit swept
-       both ways across the write's acknowledge, read-back and reset values), ``test=mode_traffic``
+       reset, an access in the first cycle after each reset, ``cfg_rst_n`` alone under
+       replay-mode traffic with every micro-op issued once, the bit swept both ways across the
+       write's acknowledge, read-back and reset values), ``test=mode_traffic``
        and ``test=mode_reset`` against the model; each fails on the final RTL; the m1 level's
        sign-off (bench, coverage, mutants)
    * - M2

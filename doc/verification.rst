@@ -110,7 +110,10 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
        each reset. A core reset of 120 cycles that starts from 30 ``clk`` cycles before to 20
        after the request of a write and of a read. A request made inside the reset is
        acknowledged only after it and then performed, and a read never returns the hold register's
-       older value.
+       older value. A core reset at every ``clk`` offset from the request of a CTRL write to four
+       cycles past its acknowledge, at four ``cfg_clk`` phases spread over a ``clk`` period and one
+       10 ps after a ``clk`` edge, under dispatch traffic, each point classed by the cycle in which
+       the core performs the write.
    * - ``test=random,seed=1``
      - Random traffic in bursts, with every issue-port pattern, spurious wakeups and ``ld_cancel``
        toggling (unread at base).
@@ -118,11 +121,25 @@ that each dispatched micro-op appears exactly once on an issue port, unchanged, 
      - The same with CTRL changes between phases (bank enables and steering mode).
 
 A core reset can meet an access that the core has already performed while its acknowledge is
-still crossing back to ``cfg_clk``. Such an access may still be acknowledged, with the data read
-before the reset, up to 40 ns after ``rst_n`` falls. The window is three ``clk`` edges of the reset
+still crossing back to ``cfg_clk``. Such an access is acknowledged, with the data read before the
+reset, up to 40 ns after ``rst_n`` falls. The window is three ``clk`` edges of the reset
 synchronizer, two ``cfg_clk`` synchronizer stages, the ``reg_ack`` register and one ``cfg_clk``
-cycle of sampling. In that window the testbench accepts either outcome, and outside it only the
+cycle of sampling. In that window the older sweeps accept either outcome, and outside it only the
 specified one.
+
+The perform-cycle sweep takes the ``cfg_clk`` edge C that samples ``reg_req`` and the first ``clk``
+edge e that samples ``rst_n`` low. The write is performed before the reset when the second ``clk``
+edge after C is e+1 or earlier, with C moved 50 ps either way, and after it when that edge is e+2
+or later both ways. Before, ``reg_ack`` must rise within three ``clk`` and four ``cfg_clk`` cycles
+of the fall of ``rst_n`` and CTRL must read 0x0F afterwards. After, ``reg_ack`` must rise after
+the reset ends and CTRL must read 0x13. Between the two, the value read picks the class and its
+timing must hold. At 1.111 ns the mended RTL gave 124 points before, 20 after and 36 ambiguous,
+and at 1.0 ns 138, 18 and 39. A write performed twice looks like a legal write performed after the
+reset, so the sweep catches it only at unambiguous points, six or seven offsets at each phase. A
+``clk`` edge that coincides with C never counts as before in zero-delay simulation, so the other
+side of that window and metastable sampling are not reached. The older sweep
+``core_reset_in_transfer`` still accepts either CTRL value once the acknowledge comes after the
+fall of ``rst_n``.
 
 Sign-off
 --------
@@ -207,6 +224,13 @@ or report section, an unparsed line, a crash or a time-out).
    * - grade bench, naive bank
      - The locked testbench with the grade's case ``mask`` reports a vector mismatch and BENCH
        FAIL on the grade's bank with the naive producer bits (``check-bench-naive-1000``).
+   * - benches on unmended RTL
+     - Each revision's ``test=resets`` ends in BENCH FAIL with a write performed before the reset
+       but acknowledged after it or read back after it, on its RTL with the core's acknowledge
+       cleared by a core reset (``check-unmended-handshake``, base, final, m1 and grade). The m1
+       and grade ``test=mode`` ends in BENCH FAIL with micro-ops never issued after register-port
+       resets alone, and the m1 ``mode_reset`` case with vector mismatches, on their RTL with MODE
+       cleared by a register-port reset alone (``check-unmended-mode``).
 
 CI runs, for both revisions side by side, the testbench with mutants at every level and coverage
 at the top (``signoff run --only lock,design,bench,...``), the early check on every level, the
@@ -355,7 +379,7 @@ proof.
 Revision m1
 -----------
 
-The m1 patch adds to the bench one directed test and two vector cases, written from the interface
+The m1 patches add to the bench one directed test and two vector cases, written from the interface
 specification (section Revision m1) and the design review's row M1.
 
 ==================  ========================================================================
@@ -366,17 +390,26 @@ test                what it checks
                     an access in the first cycle after each reset, a core reset alone with
                     MODE 1 and the review's case (first group at e+4, load tag at e+8, cancel
                     at e+10, its dependent issued at e+11 with no resend), MODE read and
-                    written during a held core reset, ``cfg_rst_n`` alone (MODE reads 0 and the
-                    cancel acts again), and a cancel swept from -2 to +6 clk edges around the
-                    write's acknowledge both ways (old value up to the first edge, new value
-                    from the third, either at the second)
+                    written during a held core reset, ``cfg_rst_n`` alone (MODE reads 1 and the
+                    cancel stays ignored, also swept over the reset's entry), a cancel swept
+                    from -2 to +6 clk edges around the write's acknowledge both ways (old value
+                    up to the first edge, new value from the third, either at the second), and
+                    three ``cfg_rst_n`` pulses of 4, 5 and 6 cycles alone under replay-mode
+                    traffic with MODE 1 (each load tag sent once, ``ld_cancel`` in a quarter of
+                    the cycles), in which every micro-op must issue exactly once and MODE read
+                    1, then a ``cfg_clk``-side reset inside a held core reset, after which MODE
+                    reads 0 and a cancel acts
 ``mode_traffic``    MODE written both ways in traffic, with cancels before, inside and after
                     load-shadow windows, against the model (217 cancels ignored, 171 acted)
 ``mode_reset``      core reset in mid-traffic with MODE 1, a MODE write inside a core reset,
-                    and a ``cfg_clk``-side reset in traffic, against the model
+                    a ``cfg_clk``-side reset alone in traffic (MODE kept) and one inside a core
+                    reset (MODE cleared), against the model
 ==================  ========================================================================
 
-The model keeps ``spec_off`` apart from the core reset and reads ``ld_cancel`` as 0 while it is 1.
+The model keeps ``spec_off`` through a core reset alone and through a ``cfg_clk``-side reset alone,
+and reads ``ld_cancel`` as 0 while it is 1. The generator clears it at a ``cfg_clk``-side reset only
+when a core reset covers that reset's stretch and 40 cycles before it, and refuses a
+``cfg_clk``-side reset that overlaps either end of a core reset.
 Two new vector lines write MODE (``M``) and pulse ``cfg_rst_n`` (``G``) during traffic. The
 generator sends no cancel inside such a stretch, which keeps the two to three cycles in which the
 bit is uncertain out of the vectors, and while the bit is 1 the load-store unit sends no load tag
@@ -386,11 +419,16 @@ always matters. On the final RTL, where 0x06 reads 0 and every cancel acts, ``mo
 ``mode_traffic`` 11,672 mismatches and ``mode_reset`` 6,093, while every earlier test passed
 unchanged on the m1 RTL, with the simulator and in Verilator. The m1 level's bench runs the final
 revision's tests with two pairs merged (``inflight,wbuf`` and ``banks,disable``), since the
-sign-off command takes at most twelve runs.
+sign-off command takes at most twelve runs. On the m1 RTL with MODE cleared by a ``cfg_clk``-side
+reset alone, ``mode`` gave 37 errors (102 micro-ops never issued, MODE read 0 after each pulse)
+and ``mode_reset`` 1,107 mismatches, with the simulator (``check-unmended-mode``).
 
-Known weaknesses: the cfg reset sweep in ``mode`` takes MODE to clear at the second or third
-``cfg_clk`` edge after ``cfg_rst_n`` falls, which the specification leaves open, and accepts either
-outcome between those edges. The simulator exits 0 on a failing bench, so a run's outcome is read
+Known weaknesses: the replay-mode traffic checks only that every micro-op issues exactly once, not
+latency or order, and has no completion tags or single-cycle producers. The generator keeps its
+``cfg_clk``-side reset stretches free of cancels, also for a reset alone, and does not model a
+``cfg_clk``-side reset near either end of a core reset. The both-resets step of ``mode`` releases
+``rst_n`` before ``cfg_rst_n``, outside the specification's condition for clearing MODE, and
+still expects 0, which the RTL gives there. The simulator exits 0 on a failing bench, so a run's outcome is read
 from its ``BENCH PASS`` or ``BENCH FAIL`` line.
 
 Speed grade 1000 MHz

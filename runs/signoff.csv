@@ -78,58 +78,58 @@ isq_steer_final,synth_cells,32723
 isq_steer_final,timed_endpoints,15318
 isq_steer_final,wire_length_um,358436
 isq_top,bench_uops_per_cycle,4
-isq_top,cell_area_um2,907.109
+isq_top,cell_area_um2,914.778
 isq_top,core_area_um2,44823.9
 isq_top,die_area_um2,46075.1
 isq_top,excepted_endpoints,296
 isq_top,exceptions,14
-isq_top,hold_slack_ns,0.012242
+isq_top,hold_slack_ns,0.01388
 isq_top,max_delays_ns,1.111
 isq_top,period_ns,1.111
-isq_top,power_mw,59.4885
-isq_top,setup_slack_ns,0.036799
-isq_top,synth_cells,3210
+isq_top,power_mw,59.5665
+isq_top,setup_slack_ns,0.019713
+isq_top,synth_cells,3169
 isq_top,timed_endpoints,11190
-isq_top,wire_length_um,282881
+isq_top,wire_length_um,283530
 isq_top_1000,bench_uops_per_cycle,4
-isq_top_1000,cell_area_um2,918.467
+isq_top_1000,cell_area_um2,928.921
 isq_top_1000,core_area_um2,44823.9
 isq_top_1000,die_area_um2,46075.1
 isq_top_1000,excepted_endpoints,300
 isq_top_1000,exceptions,14
-isq_top_1000,hold_slack_ns,0.014663
+isq_top_1000,hold_slack_ns,0.012503
 isq_top_1000,max_delays_ns,1
 isq_top_1000,period_ns,1
-isq_top_1000,power_mw,81.2906
-isq_top_1000,setup_slack_ns,0.010003
-isq_top_1000,synth_cells,3219
+isq_top_1000,power_mw,81.6554
+isq_top_1000,setup_slack_ns,0.01889
+isq_top_1000,synth_cells,3238
 isq_top_1000,timed_endpoints,11484
-isq_top_1000,wire_length_um,268346
+isq_top_1000,wire_length_um,272671
 isq_top_final,bench_uops_per_cycle,4
-isq_top_final,cell_area_um2,932.785
+isq_top_final,cell_area_um2,953.401
 isq_top_final,core_area_um2,44823.9
 isq_top_final,die_area_um2,46075.1
 isq_top_final,excepted_endpoints,296
 isq_top_final,exceptions,14
-isq_top_final,hold_slack_ns,0.01317
+isq_top_final,hold_slack_ns,0.012411
 isq_top_final,max_delays_ns,1.111
 isq_top_final,period_ns,1.111
-isq_top_final,power_mw,62.0969
-isq_top_final,setup_slack_ns,0.035642
-isq_top_final,synth_cells,3210
+isq_top_final,power_mw,62.1131
+isq_top_final,setup_slack_ns,0.028301
+isq_top_final,synth_cells,3172
 isq_top_final,timed_endpoints,11472
-isq_top_final,wire_length_um,274526
+isq_top_final,wire_length_um,289861
 isq_top_final_m1,bench_uops_per_cycle,4
-isq_top_final_m1,cell_area_um2,932.785
+isq_top_final_m1,cell_area_um2,953.401
 isq_top_final_m1,core_area_um2,44823.9
 isq_top_final_m1,die_area_um2,46075.1
 isq_top_final_m1,excepted_endpoints,300
 isq_top_final_m1,exceptions,14
-isq_top_final_m1,hold_slack_ns,0.01317
+isq_top_final_m1,hold_slack_ns,0.012411
 isq_top_final_m1,max_delays_ns,1.111
 isq_top_final_m1,period_ns,1.111
-isq_top_final_m1,power_mw,62.098
-isq_top_final_m1,setup_slack_ns,0.019724
-isq_top_final_m1,synth_cells,3246
+isq_top_final_m1,power_mw,62.1141
+isq_top_final_m1,setup_slack_ns,0.004629
+isq_top_final_m1,synth_cells,3232
 isq_top_final_m1,timed_endpoints,11478
-isq_top_final_m1,wire_length_um,275204
+isq_top_final_m1,wire_length_um,290372

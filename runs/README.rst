@@ -114,6 +114,16 @@ the cause and the fix.
 48                                    isq_steer  sign-off        +17.4     0         +13.2
 48                                    isq_top    sign-off        +10.0     0         +14.7
 48 release run of 306ff14, 900 MHz    all seven  sign-off        as 30
+49 tops after the register-port mend  isq_top    sign-off slack  +19.7     0         +13.9      0    0    Register port across resets
+49                                    isq_top f  sign-off slack  +28.3     0         +12.4      0    0
+49                                    m1 top     sign-off slack  +4.6      0         +12.4           0
+49                                    grade top  detailed route                                 0    43
+49 rip-up round of 29 nets            grade top  sign-off slack  +18.9     0         +12.5      0    0    Register port across resets
+50 release 1.3.3 record, tops         isq_top    sign-off        +19.7     0         +13.9                Register port across resets
+50                                    isq_top f  sign-off        +28.3     0         +12.4
+50                                    m1 top     sign-off        +4.6      0         +12.4
+50                                    grade top  sign-off        +18.9     0         +12.5
+50 release 1.3.3 record, partitions   six        sign-off        as 30, 47                                Register port across resets
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 45 to 48 are release 1.3.2's (runs record Speed grade 1000 MHz, section Release 1.3.2). Run 45

@@ -124,6 +124,7 @@ the cause and the fix.
 50                                    m1 top     sign-off        +4.6      0         +12.4
 50                                    grade top  sign-off        +18.9     0         +12.5
 50 release 1.3.3 record, partitions   six        sign-off        as 30, 47                                Register port across resets
+51 release run of b021496            all ten    sign-off        as 50                                    Register port across resets
 == =================================  =========  ==============  ========  ========  =========  ===  ===  ======================================
 
 Rows 45 to 48 are release 1.3.2's (runs record Speed grade 1000 MHz, section Release 1.3.2). Run 45

@@ -146,5 +146,9 @@ Release 1.3.2's figures were +36.8, +35.6, +19.7 and +10.0 ps of setup, 59.49, 6
 1.3.2's to a tenth of a point, and every level catches as many mutants as then (the tops 30 of 30
 and 20 of 20, the final top 30 and 19).
 
+Run 51 is the release run on ``b021496``, the commit that records run 50's figures, in the same
+checkout and build (6,679 s, no layout rebuilt): all ten levels at SIGNOFF PASS under the release
+bars, every record check passed, and every own check passed.
+
 Not checked: the grade top's clock ECO buffers were not tried in SLVT on this layout, and no
 layout of the tops before the mend was timed beside it in the same build.

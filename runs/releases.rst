@@ -8,6 +8,8 @@ and times are given where the run kept them.
 =======  ===========  ==============================  ====================================
 release  commit       record run                      release run
 =======  ===========  ==============================  ====================================
+1.3.3    ``b021496``  run 50, 130 minutes, every      run 51, 111 minutes
+                      level from an empty build
 1.3.2    ``306ff14``  run 47, 115 minutes, every      run 48, 102 minutes
                       level from an empty build
 1.3.1    ``08b8790``  run 43, the grade top alone     run 44, 89 minutes, the grade top by
@@ -18,6 +20,29 @@ release  commit       record run                      release run
 1.1      ``3cba664``  run 18                          on run 18's build
 1.0.1    ``66e77bf``  run 13                          on run 13's build
 =======  ===========  ==============================  ====================================
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 is commit ``b021496``. It mends two faults of the register port in the top (runs
+record Register port across resets): a core reset no longer clears the core's acknowledge while
+its request is held, in every revision and the grade, and in m1 and the grade a register-port
+reset alone keeps MODE, in the RTL and in the metal change. The four tops are laid out again from
+the mended RTL, and the detailed-route stage rips up and reroutes the nets that the router leaves
+in violation (one round on the grade top). The partitions, the floorplans and the limits are
+unchanged.
+
+Run 50 is ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``cfd59ce`` and an
+empty build (130 minutes): all ten levels at SIGNOFF PASS and every own check passed, with the
+partitions' figures of release 1.3.2 and new figures for the tops (setup at SS +19.7, +28.3, +4.6
+and +18.9 ps for base, final, m1 and grade). Commit ``b021496`` adds its figures
+(``runs/signoff.csv``).
+
+Run 51 is the release run, ``make -k -j2 signoff SIGNOFF_FLAGS=--release`` on ``b021496`` in the
+same checkout and build (111 minutes, no layout rebuilt): all ten levels at SIGNOFF PASS under the
+release bars, every record check passed, and every own check of both revisions, of m1 and of the
+grade passed, the benches on unmended RTL among them. ``make handoff`` wrote every level's views
+from that build.
 
 Release 1.3.2
 -------------
